@@ -1,0 +1,47 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each fault below was shown with a failing case, and the plan was changed. A second
+reading of the plan added R10 and R11. The last column names the test or run that
+covers the case.
+
+.. table:: Review findings
+
+   ====  ========  =================================================  =================================================  ==========================================
+   ID    Severity  Failing case                                       Fix                                                Covered by
+   ====  ========  =================================================  =================================================  ==========================================
+   R1    high      Freezing the whole pipeline for a late prefetch    Only ``results_tready`` freezes the pipeline.      bench run ``stalls``, with the latency
+                   or a full writeback buffer let sites already       A late window, missing vectors or a full           checker of every run
+                   inside leave after 41 cycles with                  writeback buffer only hold ``costs_tready`` low.
+                   ``results_tready`` high.
+   R2    high      Tile rows were not clamped at the frame edges, so  Tile rows and columns are clamped to the frame,    bench run ``small``
+                   row 0 read a stale row of slot 2 and the last      and row 0 reads only pair 0.
+                   row waited for a pair that is never sent.
+   R3    high      Without a frame marker on the prefetch stream a    ``prefetch_tuser`` marks a frame's first beat,     bench run ``resets``
+                   core reset in mid-frame misaligned the window      and the writer discards beats until it after a
+                   for every later frame.                             core reset.
+   R4    medium    A toggle-only configuration crossing gave a        Request and acknowledge transfer that restarts     bench run ``config``
+                   result that depended on the parity of earlier      from either reset; the ring reset is synchronized
+                   writes after a ring reset alone.                   into the core.
+   R5    medium    The rounded square root of 0xFFFF is 256, which    Clamp to 255 after the rounding step.              model tests and the unit bench of
+                   wrapped to 0 in the 8-bit confidence.                                                                 ``tdf_isqrt`` (the update keeps the
+                                                                                                                         variance at or below 32,768, so the
+                                                                                                                         top-level bench cannot reach the clamp)
+   R6    medium    A slot freed when the next row entered was         A pair is released by the capture stage after      bench run ``upward``, with the bank
+                   overwritten by the prefetch while the old row's    the old row's last read.                           assertions in ``tdf_prior_store``
+                   last reads were still to come.
+   R7    medium    One bank of vectors could not serve a block row    Two banks of 124 vectors; entry waits for a        bench run ``vectors``
+                   while the next one arrived.                        block row's vectors; early words are dropped and
+                                                                      counted.
+   R8    high      Views written with a driving cell on the clock     Views written from a copy of the SDC without       Liberty-against-flat script (open)
+                   port carry about 25 ps in every arc.               that driving cell, one corner a session.
+   R9    medium    No clock tree holds 270 to 350 ps at all three     The window is held at SS; TT and FF insertion      insertion-delay script (open)
+                   corners.                                           delays are measured and stated.
+   R10   high      A slot released when the last read was issued,     The release waits for the capture of that read     bench run ``upward``
+                   with the capture frozen, let the reissued read     in a cycle in which the pipeline advanced.
+                   meet a prefetch write.
+   R11   high      The outer stripes waited for 124 vectors when      Only in-frame block columns are required; the      bench run ``outer``
+                   only 122 exist, so entry never resumed.            nearest in-frame vector serves the others; warped
+                                                                      positions are clamped to in-frame tiles.
+   ====  ========  =================================================  =================================================  ==========================================
