@@ -83,7 +83,15 @@ accepts and discards beats until the first beat with ``costs_tuser``, which star
 a frame. From then on the position of every beat comes from the receiver's own
 counters. A beat whose ``tuser`` or ``tlast`` differs from the counters is
 processed at the counters' position and counted in STAT_FRAMING. A frame follows
-the previous one directly, and its first beat must carry ``tuser``.
+the previous one directly, and its first beat must carry ``tuser``. Within a
+frame the receiver takes a beat in every cycle when nothing holds it. The first
+beat of a frame waits about 7 cycles for the release of the previous frame's
+pairs.
+
+The configuration of a frame is the one applied at its prefetch frame start, so
+the ring writes for the first frame must have completed before the first prefetch
+beat is sent. Chain words are captured only once the configuration has been
+loaded after a core reset.
 
 ``costs_tready`` is 0 while the core is in reset, until the configuration has been
 reloaded after a core reset, while the pipeline is frozen by ``results_tready``,
@@ -138,7 +146,7 @@ columns 8 to W/4 - 9, two records a beat, (W/4 - 16)/2 beats a tile row, in
 raster order. ``writeback_tuser`` marks the frame's first beat and
 ``writeback_tlast`` each tile row's last beat. A record leaves a fixed number of
 cycles after the last beat of its tile when ``writeback_tready`` is 1. The buffer
-holds up to 8 beats. When ``writeback_tready`` stays 0, ``costs_tready`` falls
+holds 5 beats, which covers every tile between the cost receiver and the packer. When ``writeback_tready`` stays 0, ``costs_tready`` falls
 before the buffer could overflow, and the results of sites already inside still
 leave at the fixed latency.
 
@@ -201,7 +209,10 @@ Resets and start-up
    ====================================  ===============================================
 
 A core reset must last 8 ``core_clk`` cycles and a ring reset 4 ``ring_clk``
-cycles, with the clocks running. Both may be asserted together, in any order.
+cycles, with the clocks running. Both may be asserted together, in any order. At
+power-up both must be asserted, because the handshakes of the configuration
+crossing are cleared by the ring reset alone. A core reset alone leaves them
+running and raises a reload request instead.
 After a core reset ends the core asks the ring side for the held configuration.
 The costs and prefetch streams stay not ready until that transfer has completed,
 which takes about six ``ring_clk`` cycles once the ring side is out of reset. A

@@ -554,6 +554,27 @@ module tdf #(
     );
 
     // status counters
+    // the events are registered first, because some of them follow the cost and
+    // chain inputs within the same cycle
+    logic clamped_seen;
+    logic overrun_seen;
+    logic underrun_seen;
+    logic framing_seen;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            clamped_seen <= 1'b0;
+            overrun_seen <= 1'b0;
+            underrun_seen <= 1'b0;
+            framing_seen <= 1'b0;
+        end else begin
+            clamped_seen <= clamped_event;
+            overrun_seen <= overrun_event;
+            underrun_seen <= underrun_event;
+            framing_seen <= framing_event;
+        end
+    end
+
     logic [15:0] clamped_count;
     logic [15:0] overrun_count;
     logic [15:0] underrun_count;
@@ -566,13 +587,13 @@ module tdf #(
             underrun_count <= 16'd0;
             framing_count <= 16'd0;
         end else begin
-            if (clamped_event && (clamped_count != 16'hFFFF))
+            if (clamped_seen && (clamped_count != 16'hFFFF))
                 clamped_count <= clamped_count + 16'd1;
-            if (overrun_event && (overrun_count != 16'hFFFF))
+            if (overrun_seen && (overrun_count != 16'hFFFF))
                 overrun_count <= overrun_count + 16'd1;
-            if (underrun_event && (underrun_count != 16'hFFFF))
+            if (underrun_seen && (underrun_count != 16'hFFFF))
                 underrun_count <= underrun_count + 16'd1;
-            if (framing_event && (framing_count != 16'hFFFF))
+            if (framing_seen && (framing_count != 16'hFFFF))
                 framing_count <= framing_count + 16'd1;
         end
     end

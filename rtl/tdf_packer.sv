@@ -318,21 +318,27 @@ module tdf_packer (
     assign writeback_tdata = entries[0][63:0];
 
     // reserved records
+    // both outcomes of the pop are formed ahead, so that writeback_tready only
+    // selects between them
     logic [4:0] committed;
-    logic [4:0] committed_next;
+    logic [4:0] committed_kept;
+    logic [4:0] committed_popped;
 
-    assign committed_next = committed
+    assign committed_kept = committed
                           + {4'd0, entry_tile_start}
-                          - {4'd0, retire && !record_owned}
-                          - {3'd0, pop, 1'b0};
+                          - {4'd0, retire && !record_owned};
+    assign committed_popped = committed_kept - 5'd2;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             committed <= 5'd0;
             space_ok <= 1'b0;
+        end else if (pop) begin
+            committed <= committed_popped;
+            space_ok <= committed_popped < 5'(CAPACITY);
         end else begin
-            committed <= committed_next;
-            space_ok <= committed_next < 5'(CAPACITY);
+            committed <= committed_kept;
+            space_ok <= committed_kept < 5'(CAPACITY);
         end
     end
 
