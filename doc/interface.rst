@@ -98,8 +98,10 @@ reloaded after a core reset, while the pipeline is frozen by ``results_tready``,
 and at the entry holds of the specification: a tile row's first beat waits for
 its window pairs, the frame's first beat also for the release of the previous
 frame's pairs, a block row's first beat for its motion vectors, and any beat for
-space in the writeback buffer. A tile row's first beat that is offered while its
-window is incomplete counts once in STAT_UNDERRUN.
+space in the writeback buffer. A tile row whose first beat, offered after the
+release of the previous frame's pairs, finds its window incomplete counts once in
+STAT_UNDERRUN. The count pauses for two cycles after that release, so a first
+pair that completes within them is not counted.
 
 Result stream
 -------------
@@ -117,7 +119,10 @@ There is exactly one result beat for every cost beat that enters, in the same
 order, overlap columns included. ``results_tuser`` and ``results_tlast`` repeat the
 position of the cost beat: first beat of a frame and last beat of a tile row. The
 result of a cost beat accepted in cycle t is offered in cycle t + 32 when
-``results_tready`` has been 1 since cycle t. While ``results_tready`` is 0 the
+``results_tready`` has been 1 in every cycle from t - 1 on. A ``results_tready``
+of 0 in cycle t - 1 can add one cycle, because the freeze follows
+``results_tready`` through a register and a one-beat skid register behind the
+cost receiver takes the beat. While ``results_tready`` is 0 the
 pipeline freezes within one cycle, and a skid buffer of two results holds what is
 already under way. No result is lost or repeated.
 

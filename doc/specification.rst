@@ -54,8 +54,9 @@ result handshake while ``results_tready`` is high, against a bound of 40. Only
    total                                                     32
    ========================================================  ======
 
-The warp fetch runs beside fusion and estimate. It looks up the motion vector
-(1 cycle), forms the warped positions (1) and the bank addresses (1), reads the
+The warp fetch runs beside fusion and estimate. The motion vector is looked up
+when the cost beat is accepted and travels with it. The warp adds the vector to
+the site positions (1 cycle), clamps them (1), forms the bank addresses (1), reads the
 SRAMs (1), captures the bank words (1), evaluates the four tile planes at the
 warped site (2) and interpolates (2). Its result waits in delay registers until
 the predicted-variance stage.
@@ -202,7 +203,8 @@ Kalman update
 - New variance: ``Pn = rnd((4096 - K) P / 4096)``.
 - Confidence: ``c = min(255, isqrt(Pn))``.
 
-``isqrt`` is the rounded integer square root of the non-restoring recurrence in
+``isqrt`` is the rounded integer square root of the recurrence that is called
+non-restoring in
 "Development of a universal configurable integer square root calculator based on
 FPGA" (section "Integer square root model"). For a 16-bit input it runs nine
 iterations. Each brings down the next pair of input bits, the ninth a pair of
@@ -319,8 +321,8 @@ discards words until one with the frame-start flag.
 The source sends a block row's vectors after the instance has started the block
 row before it, and before the instance starts that block row. The first beat of a
 block row enters only when every in-frame vector of the block row has been
-captured or dropped. A bank is released when the last beat of its block row has
-read its vector. A word for a bank that is still in use is dropped and counted as
+captured or dropped. A bank is released when the last beat of its block row is
+accepted, which is also when that beat reads its vector. A word for a bank that is still in use is dropped and counted as
 an overrun, and the entry of its block row then uses the bank's older contents
 for that column.
 

@@ -174,16 +174,23 @@ module tdf #(
     logic signed [12:0] offset_blocks;
     logic signed [12:0] width_blocks;
     logic signed [12:0] frame_end_blocks;
+    logic [6:0]         next_column_low;
+    logic [6:0]         upcoming_column_low;
 
     assign offset_blocks = 13'($signed(next_core_config[15:4]));
     assign width_blocks = $signed({6'd0, next_core_config[26:20]});
     assign frame_end_blocks = $signed({1'b0, next_core_config[47:36]}) - offset_blocks;
+    assign next_column_low = (offset_blocks < 13'sd0) ? 7'(-offset_blocks) : 7'd0;
 
     always_ff @(posedge core_config_clk) begin
         core_config <= {next_core_config[95:48], next_core_config[31:16]};
-        column_low <= (offset_blocks < 13'sd0) ? 7'(-offset_blocks) : 7'd0;
+        column_low <= next_column_low;
         column_high <= (frame_end_blocks < width_blocks) ? 7'(frame_end_blocks - 13'sd1) : 7'(width_blocks - 13'sd1);
     end
+
+    // the frame's first beat reads its vector before column_low follows the new frame
+    always_ff @(posedge core_clk)
+        upcoming_column_low <= next_column_low;
 
     logic [15:0] prefetch_stripe_width;
     logic [15:0] prefetch_frame_height;
@@ -208,6 +215,9 @@ module tdf #(
     logic [1:0] need_slot;
     logic need_frame_first;
     logic block_row_enter;
+    logic block_row_exit;
+    logic exit_bank;
+    logic pair_release;
     logic tile_start;
     logic framing_event;
     logic underrun_event;
@@ -215,14 +225,16 @@ module tdf #(
     logic overrun_event;
 
     // cost receiver, stage 0
+    logic                 lookup_bank;
+    logic [6:0]           lookup_column;
+    logic [20:0]          lookup_vector;
     logic                 s0_valid;
     logic [136*LANES-1:0] s0_costs;
     logic [8:0]           s0_tile_column;
     logic [10:0]          s0_tile_row;
     logic [2:0]           s0_beat;
     logic [1:0]           s0_top_slot;
-    logic                 s0_vector_bank;
-    logic                 s0_vector_release;
+    logic [20:0]          s0_vector;
     logic                 s0_pair_release;
     logic                 s0_frame_first;
     logic                 s0_row_last;
@@ -238,6 +250,9 @@ module tdf #(
         .config_loaded        (config_loaded),
         .stripe_width         (stripe_width),
         .frame_height         (frame_height),
+        .column_low           (column_low),
+        .column_high          (column_high),
+        .upcoming_column_low  (upcoming_column_low),
         .costs_tdata          (costs_tdata),
         .costs_tvalid         (costs_tvalid),
         .costs_tready         (costs_tready),
@@ -247,21 +262,26 @@ module tdf #(
         .vector_ready         (vector_ready),
         .vector_entry_bank    (vector_entry_bank),
         .space_ok             (space_ok),
+        .pair_release         (pair_release),
         .upcoming_need_slot   (need_slot),
         .upcoming_frame_first (need_frame_first),
         .frame_start          (frame_start),
         .block_row_enter      (block_row_enter),
+        .block_row_exit       (block_row_exit),
+        .exit_bank            (exit_bank),
         .tile_start           (tile_start),
         .framing_event        (framing_event),
         .underrun_event       (underrun_event),
+        .lookup_bank          (lookup_bank),
+        .lookup_column        (lookup_column),
+        .lookup_vector        (lookup_vector),
         .s0_valid             (s0_valid),
         .s0_costs             (s0_costs),
         .s0_tile_column       (s0_tile_column),
         .s0_tile_row          (s0_tile_row),
         .s0_beat              (s0_beat),
         .s0_top_slot          (s0_top_slot),
-        .s0_vector_bank       (s0_vector_bank),
-        .s0_vector_release    (s0_vector_release),
+        .s0_vector            (s0_vector),
         .s0_pair_release      (s0_pair_release),
         .s0_frame_first       (s0_frame_first),
         .s0_row_last          (s0_row_last),
@@ -312,10 +332,6 @@ module tdf #(
     end
 
     // motion vectors
-    logic        lookup_bank;
-    logic [6:0]  lookup_column;
-    logic [20:0] lookup_vector;
-
     tdf_mv_chain u_mv_chain (
         .clk                  (core_clk),
         .rst                  (core_rst),
@@ -332,8 +348,8 @@ module tdf #(
         .block_row_enter      (block_row_enter),
         .entry_bank           (vector_entry_bank),
         .vector_ready         (vector_ready),
-        .bank_release         (advance && s0_valid && s0_vector_release),
-        .release_bank         (s0_vector_bank),
+        .bank_release         (block_row_exit),
+        .release_bank         (exit_bank),
         .lookup_bank          (lookup_bank),
         .lookup_column        (lookup_column),
         .lookup_vector        (lookup_vector),
@@ -364,10 +380,7 @@ module tdf #(
         .tile_row           (s0_tile_row),
         .beat               (s0_beat),
         .top_slot           (s0_top_slot),
-        .vector_bank        (s0_vector_bank),
-        .lookup_bank        (lookup_bank),
-        .lookup_column      (lookup_column),
-        .lookup_vector      (lookup_vector),
+        .vector             (s0_vector),
         .read_address_even  (issue_address_even),
         .read_address_odd   (issue_address_odd),
         .read_slots         (issue_slots),
@@ -382,6 +395,8 @@ module tdf #(
 
     // prior window, read at stage 4 and captured into stage 5
     logic [255:0] records;
+
+    assign pair_release = advance && valid_line[CAPTURE-1] && release_tags[CAPTURE-1];
 
     tdf_prior_store u_prior_store (
         .clk                  (core_clk),
@@ -399,7 +414,7 @@ module tdf #(
         .need_slot            (need_slot),
         .need_frame_first     (need_frame_first),
         .window_ready         (window_ready),
-        .pair_release         (advance && valid_line[CAPTURE-1] && release_tags[CAPTURE-1]),
+        .pair_release         (pair_release),
         .issue_valid          (valid_line[CAPTURE-2]),
         .issue_address_even   (issue_address_even),
         .issue_address_odd    (issue_address_odd),

@@ -25,6 +25,9 @@ module tdf_config (
     // only the ring reset clears the two handshakes. a core reset leaves them running and
     // asks for a reload, because a core-side clear could let the ring take a stale
     // acknowledge for a new transfer.
+    // the reload is asked for when the core reset ends, and the ring returns the reload phase
+    // it saw with each transfer. a transfer that started before the ring saw the new phase
+    // can miss a write made during the reset, so it does not count as the reload.
 
     // configuration, ring side
     logic        config_request;
@@ -34,6 +37,9 @@ module tdf_config (
     logic        config_acknowledge_synced;
     logic        reload_request;
     logic        reload_request_synced;
+    logic        reload_phase;
+    logic        reload_phase_synced;
+    logic        held_phase;
     logic        config_start;
 
     tdf_sync u_config_acknowledge_sync (
@@ -46,6 +52,12 @@ module tdf_config (
         .clk     (ring_clk),
         .async_in(reload_request),
         .sync_out(reload_request_synced)
+    );
+
+    tdf_sync u_reload_phase_sync (
+        .clk     (ring_clk),
+        .async_in(reload_phase),
+        .sync_out(reload_phase_synced)
     );
 
     assign config_start = !ring_rst
@@ -67,8 +79,10 @@ module tdf_config (
     end
 
     always_ff @(posedge ring_clk) begin
-        if (config_start)
+        if (config_start) begin
             config_held <= ring_config_values;
+            held_phase <= reload_phase_synced;
+        end
     end
 
     // configuration, core side
@@ -95,15 +109,34 @@ module tdf_config (
             config_acknowledge <= 1'b0;
     end
 
+    // reload phase, which changes as the core reset ends
+    logic reset_delayed;
+    logic reset_ending;
+
+    always_ff @(posedge clk)
+        reset_delayed <= rst;
+
+    assign reset_ending = reset_delayed && !rst;
+
+    always_ff @(posedge clk) begin
+        if (ring_reset_in_core)
+            reload_phase <= 1'b0;
+        else if (reset_ending)
+            reload_phase <= !reload_phase;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             core_config_values <= DEFAULTS;
             core_config_loaded <= 1'b0;
             core_config_update <= 1'b0;
-            reload_request <= 1'b1;
+            reload_request <= 1'b0;
         end else begin
-            if (config_capture) begin
+            if (reset_ending)
+                reload_request <= 1'b1;
+            if (config_capture)
                 core_config_values <= config_held;
+            if (config_capture && reload_request && (held_phase == reload_phase)) begin
                 core_config_loaded <= 1'b1;
                 reload_request <= 1'b0;
             end

@@ -6,6 +6,9 @@ module tdf_cost_rx (
     input  logic         config_loaded,
     input  logic [15:0]  stripe_width,
     input  logic [15:0]  frame_height,
+    input  logic [6:0]   column_low,
+    input  logic [6:0]   column_high,
+    input  logic [6:0]   upcoming_column_low,
 
     input  logic [271:0] costs_tdata,
     input  logic         costs_tvalid,
@@ -17,14 +20,21 @@ module tdf_cost_rx (
     input  logic         vector_ready,
     input  logic         vector_entry_bank,
     input  logic         space_ok,
+    input  logic         pair_release,
     output logic [1:0]   upcoming_need_slot,
     output logic         upcoming_frame_first,
 
     output logic         frame_start,
     output logic         block_row_enter,
+    output logic         block_row_exit,
+    output logic         exit_bank,
     output logic         tile_start,
     output logic         framing_event,
     output logic         underrun_event,
+
+    output logic         lookup_bank,
+    output logic [6:0]   lookup_column,
+    input  logic [20:0]  lookup_vector,
 
     output logic         s0_valid,
     output logic [271:0] s0_costs,
@@ -32,8 +42,7 @@ module tdf_cost_rx (
     output logic [10:0]  s0_tile_row,
     output logic [2:0]   s0_beat,
     output logic [1:0]   s0_top_slot,
-    output logic         s0_vector_bank,
-    output logic         s0_vector_release,
+    output logic [20:0]  s0_vector,
     output logic         s0_pair_release,
     output logic         s0_frame_first,
     output logic         s0_row_last,
@@ -42,7 +51,7 @@ module tdf_cost_rx (
     output logic         s0_last_owned
 );
 
-    localparam int TAG_WIDTH = 33;
+    localparam int TAG_WIDTH = 52;
 
     function automatic logic [1:0] next_slot(input logic [1:0] slot);
         return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
@@ -94,6 +103,7 @@ module tdf_cost_rx (
 
     assign frame_start = keep && at_frame_first;
     assign block_row_enter = keep && at_block_first;
+    assign block_row_exit = keep && next_block_first;
     assign tile_start = keep && (beat == 3'd0);
 
     always_ff @(posedge clk) begin
@@ -154,6 +164,27 @@ module tdf_cost_rx (
             row_vector_bank <= vector_entry_bank;
     end
 
+    assign exit_bank = row_vector_bank;
+
+    // motion vector of the beat
+    // the vector is read at the handshake and travels with the beat, because the bank can be
+    // released and refilled while the beat still waits in the skid or receive register
+    logic [6:0] block_column;
+
+    assign block_column = tile_column[8:2];
+    assign lookup_bank = at_block_first ? vector_entry_bank : row_vector_bank;
+
+    always_comb begin
+        if (at_frame_first)
+            lookup_column = upcoming_column_low;
+        else if (block_column < column_low)
+            lookup_column = column_low;
+        else if (block_column > column_high)
+            lookup_column = column_high;
+        else
+            lookup_column = block_column;
+    end
+
     // beat tags
     logic [TAG_WIDTH-1:0] entry_tags;
 
@@ -162,8 +193,7 @@ module tdf_cost_rx (
         tile_row,
         beat,
         at_row_first ? upcoming_top_slot : row_top_slot,
-        at_block_first ? vector_entry_bank : row_vector_bank,
-        at_row_end && (tile_row[1:0] == 2'd3),
+        lookup_vector,
         at_row_end && ((!tile_row[0] && (tile_row != 11'd0)) || (tile_row == row_last)),
         at_frame_first,
         at_row_end,
@@ -233,8 +263,7 @@ module tdf_cost_rx (
         s0_tile_row,
         s0_beat,
         s0_top_slot,
-        s0_vector_bank,
-        s0_vector_release,
+        s0_vector,
         s0_pair_release,
         s0_frame_first,
         s0_row_last,
@@ -244,9 +273,27 @@ module tdf_cost_rx (
     } = s0_tags;
 
     // status events
+    // the first beat of a frame also waits for the release of the previous frame's last pair,
+    // which is no underrun, so the count pauses until that release has reached window_ready
+    logic releasing;
+    logic release_settling;
     logic underrun_seen;
 
-    assign underrun_event = costs_tvalid && at_row_first && !window_ready && !underrun_seen && !discarding && config_loaded;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            releasing <= 1'b0;
+            release_settling <= 1'b0;
+        end else begin
+            if (keep && at_row_end && (tile_row == row_last))
+                releasing <= 1'b1;
+            else if (pair_release)
+                releasing <= 1'b0;
+            release_settling <= releasing;
+        end
+    end
+
+    assign underrun_event = costs_tvalid && at_row_first && !window_ready && !releasing && !release_settling
+                            && !underrun_seen && !discarding && config_loaded;
     assign framing_event = keep && ((costs_tuser != at_frame_first) || (costs_tlast != at_row_end));
 
     always_ff @(posedge clk) begin

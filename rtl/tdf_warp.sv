@@ -10,11 +10,7 @@ module tdf_warp (
     input  logic [10:0] tile_row,
     input  logic [2:0]  beat,
     input  logic [1:0]  top_slot,
-    input  logic        vector_bank,
-
-    output logic        lookup_bank,
-    output logic [6:0]  lookup_column,
-    input  logic [20:0] lookup_vector,
+    input  logic [20:0] vector,
 
     output logic [7:0]  read_address_even,
     output logic [7:0]  read_address_odd,
@@ -44,45 +40,41 @@ module tdf_warp (
         .gated_clk   (gated_clk)
     );
 
-    // s1 vector lookup
-    logic [6:0] block_column;
-
-    assign block_column = tile_column[8:2];
-    assign lookup_bank = vector_bank;
-    assign lookup_column = (block_column < column_low) ? column_low : (block_column > column_high) ? column_high : block_column;
-
-    logic signed [11:0] s1_horizontal;
-    logic signed [8:0]  s1_vertical;
-    logic [8:0]         s1_tile_column;
-    logic [10:0]        s1_tile_row;
-    logic [2:0]         s1_beat;
-    logic [1:0]         s1_top_slot;
-
-    always_ff @(posedge gated_clk) begin
-        s1_horizontal <= lookup_vector[20:9];
-        s1_vertical <= lookup_vector[8:0];
-        s1_tile_column <= tile_column;
-        s1_tile_row <= tile_row;
-        s1_beat <= beat;
-        s1_top_slot <= top_slot;
-    end
-
-    // s2 warped positions
+    // s1 warped positions
+    logic signed [11:0] horizontal;
+    logic signed [8:0]  vertical;
     logic signed [14:0] position_x;
-    logic [12:0]        position_x_low;
-    logic [12:0]        position_x_high;
-    logic [14:0]        position_y_high;
-    logic signed [16:0] position_y [LANES];
+    logic signed [15:0] position_y [LANES];
 
-    assign position_x = $signed({2'b00, s1_tile_column, s1_beat[1:0], 2'b00}) + 15'(s1_horizontal);
-    assign position_x_low = {column_low, 6'd6};
-    assign position_x_high = {column_high, 6'd54};
-    assign position_y_high = {frame_height[12:0], 2'b00} - 15'd10;
+    assign horizontal = vector[20:9];
+    assign vertical = vector[8:0];
+    assign position_x = $signed({2'b00, tile_column, beat[1:0], 2'b00}) + 15'(horizontal);
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++)
-            position_y[lane] = $signed({2'b00, s1_tile_row, s1_beat[2], 1'(lane), 2'b00}) + 17'(s1_vertical);
+            position_y[lane] = $signed({1'b0, tile_row, beat[2], 1'(lane), 2'b00}) + 16'(vertical);
     end
+
+    logic signed [14:0] s1_position_x;
+    logic signed [15:0] s1_position_y [LANES];
+    logic [10:0]        s1_tile_row;
+    logic [1:0]         s1_top_slot;
+
+    always_ff @(posedge gated_clk) begin
+        s1_position_x <= position_x;
+        s1_position_y <= position_y;
+        s1_tile_row <= tile_row;
+        s1_top_slot <= top_slot;
+    end
+
+    // s2 clamp to the frame
+    logic [12:0] position_x_low;
+    logic [12:0] position_x_high;
+    logic [14:0] position_y_high;
+
+    assign position_x_low = {column_low, 6'd6};
+    assign position_x_high = {column_high, 6'd54};
+    assign position_y_high = {frame_height[12:0], 2'b00} - 15'd10;
 
     logic [12:0] s2_position_x;
     logic [14:0] s2_position_y [LANES];
@@ -90,19 +82,19 @@ module tdf_warp (
     logic [1:0]  s2_top_slot;
 
     always_ff @(posedge gated_clk) begin
-        if (position_x < $signed({2'b00, position_x_low}))
+        if (s1_position_x < $signed({2'b00, position_x_low}))
             s2_position_x <= position_x_low;
-        else if (position_x > $signed({2'b00, position_x_high}))
+        else if (s1_position_x > $signed({2'b00, position_x_high}))
             s2_position_x <= position_x_high;
         else
-            s2_position_x <= position_x[12:0];
+            s2_position_x <= s1_position_x[12:0];
         for (int lane = 0; lane < LANES; lane++) begin
-            if (position_y[lane] < 17'sd6)
+            if (s1_position_y[lane] < 16'sd6)
                 s2_position_y[lane] <= 15'd6;
-            else if (position_y[lane] > $signed({2'b00, position_y_high}))
+            else if (s1_position_y[lane] > $signed({1'b0, position_y_high}))
                 s2_position_y[lane] <= position_y_high;
             else
-                s2_position_y[lane] <= position_y[lane][14:0];
+                s2_position_y[lane] <= s1_position_y[lane][14:0];
         end
         s2_tile_row <= s1_tile_row;
         s2_top_slot <= s1_top_slot;
