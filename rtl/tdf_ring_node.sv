@@ -155,8 +155,10 @@ module tdf_ring_node (
             config_values <= DEFAULTS;
             config_written <= 1'b0;
         end else begin
-            if (commit)
-                config_values[16*packet_address +: 16] <= {ring_in_data, packet_low_data};
+            for (int register_index = 0; register_index < 6; register_index++) begin
+                if (commit && (packet_address == 4'(register_index)))
+                    config_values[16*register_index +: 16] <= {ring_in_data, packet_low_data};
+            end
             config_written <= commit;
         end
     end
