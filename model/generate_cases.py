@@ -126,6 +126,7 @@ def synthetic_record(rng, disparity_field, frame, tile_column, tile_row):
 class Motion:
     vertical: tuple = (-10, 9)
     horizontal: int = 24
+    horizontal_bias: int = 0
     large_rate: float = 0.03
     clamp_rate: float = 0.02
     stripe_edges: bool = False
@@ -143,7 +144,7 @@ def block_vector(rng, motion, number, column, first, last):
     else:
         vertical = rng.randint(*motion.vertical)
 
-    horizontal = rng.randint(-motion.horizontal, motion.horizontal)
+    horizontal = rng.randint(-motion.horizontal, motion.horizontal) + motion.horizontal_bias
     if rng.random() < motion.large_rate:
         horizontal = rng.choice([-1, 1]) * rng.randint(200, 2047)
     if motion.stripe_edges and column == first:
@@ -293,6 +294,8 @@ def frame_cases():
         (106, ["pair_west", "pair_east"], [config(-32, 96, 64, 32, 0x0600, 0x0030),
                                            config(0, 96, 64, 32, 0x0600, 0x0030)], 2,
          Motion(large_rate=0.1), True),
+        (107, ["east"], [config(5728, 1984, 7680, 16, 0x0280, 0x0020)], 2,
+         Motion(horizontal=32, horizontal_bias=40, large_rate=0.05, stripe_edges=True), True),
     ]
     for seed, names, configs, frames, motion, chained in groups:
         yield frames, run_group(seed, names, configs, frames, motion, chained)

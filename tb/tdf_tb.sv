@@ -1365,6 +1365,18 @@ module tdf_tb;
         start_session('{1, 0}, 1, two_pairs());
         finish_session("outer second pass");
         check_status("outer");
+
+        // a full-width stripe whose east overlap lies outside the frame, configured between frames
+        load_case("east", 0);
+        copy_slot();
+        results_ready_percent = 100;
+        cost_gap = 0;
+        chain_gap = 20;
+        configure(0);
+        ring_cycles(30);
+        start_session('{0, 1}, 1, two_pairs());
+        finish_session("east");
+        check_status("east");
     endtask
 
     task automatic run_upward();
@@ -1573,6 +1585,55 @@ module tdf_tb;
             finish_session($sformatf("core reset sweep point %0d", point));
             slot = other;
         end
+
+        // a write, then a second one that restores the register, and two short core resets
+        // after both while the first transfer is still under way. the reload must bring the
+        // restored value, never the first write again.
+        for (int point = 0; point < 12; point++) begin
+            realtime restored;
+            realtime released;
+            logic [15:0] first = register_value(0, 1 - slot, 4);
+            logic [15:0] restore = register_value(0, slot, 4);
+            logic [7:0] bytes [6] = '{8'h44, first[7:0], first[15:8], 8'h44, restore[7:0], restore[15:8]};
+            ring_responses.delete();
+            fork
+                begin
+                    foreach (bytes[item]) begin
+                        @(negedge ring_clk);
+                        ring_in_valid = 1;
+                        ring_in_data = bytes[item];
+                    end
+                    @(posedge ring_clk);
+                    restored = $realtime;
+                    @(negedge ring_clk);
+                    ring_in_valid = 0;
+                    ring_in_data = 0;
+                end
+                begin
+                    @(negedge ring_clk);
+                    #((40 + point) * core_period);
+                    @(posedge core_clk);
+                    #(0.37 * core_period);
+                    core_rst_n = 0;
+                    reset_asserted = $realtime;
+                    wait (flushed);
+                    release_core_reset(8);
+                    #(core_period);
+                    core_rst_n = 0;
+                    reset_asserted = $realtime;
+                    wait (!flushed);
+                    wait (flushed);
+                    start_session('{point % 3}, slot + 1);
+                    release_core_reset(8);
+                    released = $realtime;
+                end
+            join
+            if (restored >= released)
+                fail($sformatf("bench error: double core reset point %0d ends before the second write", point));
+            finish_session($sformatf("double core reset point %0d", point));
+            if (ring_responses.size() != 2)
+                fail($sformatf("double core reset point %0d: %0d ring responses, expected 2", point, ring_responses.size()));
+        end
     endtask
 
     task automatic run_ring();
@@ -1645,6 +1706,32 @@ module tdf_tb;
                 fail($sformatf("register %0d reads %h after requests for other nodes, expected %h", address, value, 16'(~probe[address])));
         end
 
+        // scan mode: the ring reset pin acts without its synchronizer
+        scan_mode = 1;
+        ring_cycles(2);
+        @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_data = 8'hC3;
+        @(negedge ring_clk);
+        ring_rst_n = 0;
+        for (int step = 0; step < 4; step++) begin
+            @(negedge ring_clk);
+            if (ring_out_valid)
+                fail($sformatf("ring_out_valid 1 in ring cycle %0d of a ring reset in scan mode, the reset must act at once", step));
+        end
+        ring_in_valid = 0;
+        ring_in_data = 0;
+        @(negedge ring_clk);
+        ring_rst_n = 1;
+        ring_cycles(5);
+        for (int address = 0; address <= 5; address++) begin
+            ring_read(0, address, value);
+            if (value != register_default(address))
+                fail($sformatf("register %0d reads %h after a ring reset in scan mode, expected the default %h", address, value, register_default(address)));
+        end
+        scan_mode = 0;
+        ring_cycles(2);
+
         // traffic with framing errors and one late prefetch, then the status registers
         configure(0);
         ring_cycles(30);
@@ -1665,6 +1752,16 @@ module tdf_tb;
         if (framing_expected[0] != 5 || underrun_expected[0] != 1)
             fail("bench error: framing errors or the late prefetch were not applied");
         check_status("ring traffic");
+
+        // a ring reset alone keeps the counters. this read reaches the node four ring cycles
+        // after it leaves reset, one cycle after the first status refresh, so it pins that latency.
+        ring_reset(4, 0);
+        ring_read(0, 11, value);
+        if (value != framing_expected[0])
+            fail($sformatf("STAT_FRAMING reads %0d in the first read after a ring reset, expected %0d", value, framing_expected[0]));
+        check_status("after a ring reset");
+        configure(0);
+        ring_cycles(30);
 
         // a core reset clears the status and keeps the ring registers
         assert_core_reset(0);
