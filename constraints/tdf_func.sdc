@@ -1,0 +1,85 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# functional mode holds the scan controls low so that every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports {costs_tready prefetch_tready results_* writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser scan_out*}]
+set_load 4 [get_ports {mv_out_* ring_out_*}]
+
+# cost and prefetch streams
+set core_outside [at_mean_arrival core_clk]
+set cost_inputs [get_ports {costs_tdata* costs_tvalid costs_tlast costs_tuser}]
+set_input_delay {*}$core_outside -max 450 $cost_inputs
+set_input_delay {*}$core_outside -min 0 $cost_inputs
+set_output_delay {*}$core_outside -max 450 [get_ports costs_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports costs_tready]
+
+set prefetch_inputs [get_ports {prefetch_tdata* prefetch_tvalid prefetch_tlast prefetch_tuser}]
+set_input_delay {*}$core_outside -max 550 $prefetch_inputs
+set_input_delay {*}$core_outside -min 0 $prefetch_inputs
+set_output_delay {*}$core_outside -max 550 [get_ports prefetch_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports prefetch_tready]
+
+# result and writeback streams
+set result_outputs [get_ports {results_tdata* results_tvalid results_tlast results_tuser}]
+set_output_delay {*}$core_outside -max 400 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+set_input_delay {*}$core_outside -max 400 [get_ports results_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports results_tready]
+
+set writeback_outputs [get_ports {writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser}]
+set_output_delay {*}$core_outside -max 550 $writeback_outputs
+set_output_delay {*}$core_outside -min 0 $writeback_outputs
+set_input_delay {*}$core_outside -max 550 [get_ports writeback_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports writeback_tready]
+
+# motion-vector chain
+set_input_delay {*}$core_outside -max 350 [get_ports {mv_in_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {mv_in_*}]
+set_output_delay {*}$core_outside -max 350 [get_ports {mv_out_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {mv_out_*}]
+
+# scan ports, idle in this mode
+set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# configuration ring
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_*}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_*}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_*}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_*}]
+
+# resets
+# Both reset pins are asynchronous and meet only their own two-register synchronizers,
+# so the setup side is bounded to one core period and the hold side is not timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# clock domain crossings
+# Configuration, status and the ring reset cross as held data qualified by synchronized
+# handshakes, so each crossing is bounded to one core period and its hold side is not timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,116 @@
+# Every warning while the SDC is read fails the stage, so a pattern that matches
+# nothing never leaves a constraint out unnoticed.
+proc read_constraints {file} {
+  set ::constraint_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    lappend ::constraint_warnings "STA-$id $message"
+    ::sta::sta_warn_plain $id $message
+  }
+  set failed [catch {read_sdc $file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error "$file: $result"
+  }
+  if {[llength $::constraint_warnings]} {
+    error "$file: [llength $::constraint_warnings] warnings, first: [lindex $::constraint_warnings 0]"
+  }
+}
+
+# check_setup in full: unconstrained endpoints, unclocked registers, ports without
+# delays, loops. Asynchronous inputs carry a set_max_delay in place of an input delay,
+# and the endpoints that such a bound alone times are not counted as unconstrained.
+proc check_constraints {report_dir asynchronous} {
+  file mkdir $report_dir
+  set out [open $report_dir/check_setup.txt w]
+  set first ""
+  foreach {kind flags} {input_delay {1 0 0 0 0 0 0} output_delay {0 1 0 0 0 0 0} multiple_clock {0 0 1 0 0 0 0}
+                        clock {0 0 0 1 0 0 0} endpoints {0 0 0 0 1 0 0} loops {0 0 0 0 0 1 0} generated_clocks {0 0 0 0 0 0 1}} {
+    foreach finding [sta::check_timing_cmd {*}$flags] {
+      set objects [lrange $finding 1 end]
+      if {$kind eq "input_delay"} {
+        set objects [lmap name $objects { expr {$name in $asynchronous ? [continue] : $name} }]
+        if {![llength $objects]} continue
+      }
+      if {$kind eq "endpoints"} {
+        set objects [lmap name $objects { expr {[bounded $name] ? [continue] : $name} }]
+        if {![llength $objects]} continue
+      }
+      puts $out "$kind: [lindex $finding 0]"
+      foreach object $objects {
+        puts $out "  $object"
+      }
+      if {$first eq ""} {
+        set first "$kind: [lindex $finding 0] [lindex $objects 0]"
+      }
+    }
+  }
+  close $out
+  if {$first ne ""} {
+    error "check_setup: $first (all in $report_dir/check_setup.txt)"
+  }
+}
+
+proc bounded {pin_name} {
+  foreach path [find_timing_paths -to [get_pins $pin_name] -path_delay max] {
+    if {[$path slack] < 1e10} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc standard_cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / double($unit * $unit)}]
+}
+
+# the unit of a path end is the first level of its hierarchical name
+proc unit_of {name} {
+  if {[regexp {^([^.]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+# slack summary, the worst setup paths and a row of runs.csv
+proc report_stage {stage report_dir {overflow ""} {violations ""}} {
+  file mkdir $report_dir
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+  set area [format %.1f [standard_cell_area]]
+
+  set paths [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack]
+  set rows {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    lappend rows [list [sta::format_time [$path slack] 1] [unit_of $start] [unit_of $end] $start $end]
+  }
+  set rows [lrange [lsort -real -index 0 $rows] 0 19]
+
+  set out [open $report_dir/${stage}_paths.txt w]
+  puts $out "stage $stage: wns $wns ps, tns $tns ps, worst hold $hold ps, cell area $area um2"
+  puts $out [format "%9s  %-24s %-24s %s" slack_ps start_unit end_unit "startpoint -> endpoint"]
+  foreach row $rows {
+    lassign $row slack start_unit end_unit start end
+    puts $out [format "%9s  %-24s %-24s %s -> %s" $slack $start_unit $end_unit $start $end]
+  }
+  close $out
+  puts "stage $stage: wns $wns ps, tns $tns ps, hold $hold ps, area $area um2"
+
+  if {[info exists ::env(RUN)] && $::env(RUN) ne ""} {
+    set commit [string trim [exec cat [file dirname $report_dir]/synth_commit.txt]]
+    set csv [open runs/runs.csv a]
+    puts $csv [join [list $::env(RUN) $stage $wns $tns $hold $overflow $violations $area $commit] ,]
+    close $csv
+  }
+}

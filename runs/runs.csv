@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+stub-1,global_place,-414.7,-1145.6,12.0,,,635.7,41c9387-dirty
+stub-1,detail_place,-413.0,-1142.7,12.2,0,0,635.7,41c9387-dirty
+place-1,global_place,-75.7,-6872.9,12.2,,,12013.2,24a7292-dirty
+place-1,detail_place,-71.4,-6859.3,11.9,0,0,12013.2,24a7292-dirty
+place-2,global_place,-30.0,-226.7,12.2,,,12144.3,4973ae6-dirty
+place-2,detail_place,-30.8,-222.6,11.9,0,0,12144.3,4973ae6-dirty
+ci-1,global_place_untimed,-286.6,-37038.3,12.2,,,12427.1,ad40fb6-dirty
