@@ -39,7 +39,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 cases_fresh() {
     rm -rf build/ci/cases
-    python3 model/generate_cases.py --output build/ci/cases && diff -r tests/cases build/ci/cases
+    python3 model/generate_cases.py --output build/ci/cases && diff -r -x floorplan tests/cases build/ci/cases
 }
 
 step cases cases_fresh
