@@ -61,8 +61,13 @@ SRAMs (1), captures the bank words (1), evaluates the four tile planes at the
 warped site (2) and interpolates (2). Its result waits in delay registers until
 the predicted-variance stage.
 
-The synthesized size is recorded in the run records, against the estimate of
-50,000 placed cells and the planned size of 100,000 cells in the sign-off limits.
+The first synthesis (run place-1) gave 84,531 cells, 13,390 of them flip-flops
+and 275 clock gates, for 11,045 um2 of standard cells. That is 1.7 times the early
+estimate of 50,000 placed cells and within the planned size of 100,000 cells. The
+vector store alone holds 5,208 flip-flops, and each lane about 2,400. The lane
+count stays at 2, since one lane cannot carry the rate. With the six SRAMs
+(4,213 um2) at 54% utilization the core is about 30,000 um2, and the 4:1 outline
+gives a die of 88.1 x 352.1 um, which is taller than the 265 um SRAM column.
 
 Number formats
 --------------

@@ -214,6 +214,12 @@ result side_pairs [expr {![llength $unpaired]}] "east pins mirror west pins and 
 # A scan input that traces back through buffers to its own flop's QN holds that flop
 # in shift, which is the state before stitching.
 proc scan_source {net} {
+  global source_of
+  if {[info exists source_of($net)]} { return $source_of($net) }
+  set source_of($net) [trace_source $net]
+}
+
+proc trace_source {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -227,7 +233,7 @@ proc scan_source {net} {
   return $net
 }
 
-set scan_enable [$block findNet $scan_enable_port]
+set scan_enable [scan_source [$block findNet $scan_enable_port]]
 set plain 0
 set loose 0
 set holding 0
@@ -237,7 +243,7 @@ foreach inst $cells {
   if {[dict exists $scan_swaps $master]} { incr plain }
   if {![string match SDF* $master]} continue
   set enable [[$inst findITerm SE] getNet]
-  if {$enable eq "NULL" || [scan_source $enable] ne [scan_source $scan_enable]} { incr loose }
+  if {$enable eq "NULL" || [scan_source $enable] ne $scan_enable} { incr loose }
   set input [[$inst findITerm SI] getNet]
   if {$input eq "NULL"} continue
   set source [scan_source $input]

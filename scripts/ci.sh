@@ -34,6 +34,7 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log.run" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+rm -rf build/ci
 mkdir -p build/ci
 
 step model python3 model/test_model.py

@@ -1,0 +1,166 @@
+Beitel-TDF floorplan
+====================
+
+The ``tdf`` macro is a tall strip, four times as high as it is wide, so that four
+instances abut west to east across the frame. The six prior-state banks stand in one
+column along the east edge with their pins facing west, and the logic fills the rest
+of the core in the order of the data flow, from the cost receiver at the north to the
+result and writeback streams at the south. The floorplan is built by the flow scripts
+from the synthesized netlist. Every object is found by query, so that the scripts
+follow the RTL as it changes.
+
+.. figure:: ../runs/tdf_placed.png
+   :width: 20%
+
+   Placed cells (blue) and the bank keep-outs (red) of run place-2, north at the top.
+
+Outline
+-------
+
+The outline is sized from the first synthesis of the complete RTL at a starting
+utilization of 54 %, counted as standard cells and macros over the core.
+
+.. table:: Outline
+
+   ===================================  ==============  ==========================================
+   Item                                 Value           Derivation
+   ===================================  ==============  ==========================================
+   standard cells, synthesized (LVT)    11,045 um2      84,531 cells, 13,390 of them flops
+   scan flop swap                       +976 um2        13,390 x (0.3645 - 0.2916) um2
+   clock gates                          +76 um2         275 ICGx1
+   banks                                4,213 um2       6 x 16.72 x 42 um
+   core at 54 %                         30,206 um2      (12,098 + 4,213) / 0.54
+   die                                  88.128 x        204 x 0.432 um by 163 x 2.16 um,
+                                        352.08 um       height over width 3.995
+   core margin                          1.08 um         4 rows on every side
+   core                                 85.968 x        1,592 sites by 1,296 rows,
+                                        349.92 um       30,082 um2, 54.2 %
+   ===================================  ==============  ==========================================
+
+The die width is a multiple of 0.432 um (eight sites and nine M5 pitches) and the height
+a multiple of 2.16 um (eight rows and 45 M4 pitches), so that the rows, the tracks and
+the abutted neighbours line up. The first synthesis gave about 70 % more cells than
+the estimate of 50,000 in the specification, mainly flops (13,390) and the XOR and
+majority cells of the multipliers. Later syntheses of the RTL moved the cell count by
+less than 3 % (86,745 cells at the time of run ci-1), which the utilization window of
+the floorplan check (51 % to 57 %) absorbs.
+
+Prior-state banks
+-----------------
+
+Each bank is a ``fakeram_256x64`` (16.72 x 42 um) inside a ``tdf_sram`` wrapper, found
+as every instance of that master. Its index is the last number in its hierarchical
+name, and bank 0 is placed at the north.
+
+.. table:: Bank placement
+
+   ========================  ==================================================================
+   Item                      Rule
+   ========================  ==================================================================
+   column                    east edge on the core edge, x = 70.328 to 87.048 um
+   orientation               R0, so that every signal pin is on the west edge (M4)
+   slot                      one sixth of the core height, 58.32 um, the bank centred in it
+   origin                    rounded to 2.16 um, which puts every pin on an M4 track
+   gap                       16.32 um between banks, 8.16 um at the ends of the column
+   halo                      1.08 um north and south, no rows and no cells
+   pin keep-out              2.7 um west of the pin edge, no rows and no cells
+   ========================  ==================================================================
+
+The banks are spread evenly over the height rather than stacked, so that bank 2 and
+bank 3 lie beside the middle band, where the bank read mux and the capture register
+are, and no bank is further than 146 um from it. The gaps are channels of 60 rows in
+which the logic that drives a bank's address and write data can sit next to its pins.
+The pin keep-out leaves the 139 pins of a bank (one every 0.288 um, six M4 tracks
+apart) room for their M4 stubs and the vias up to M5 before the first cell. Rows,
+taps and end caps are cut around the halo and the keep-out, and a placement blockage
+covers the same area, which the global placer respects as well.
+
+Logic bands
+-----------
+
+The logic is planned west of the column (66.5 um wide) in bands along the data flow:
+
+- north: cost receiver, fusion and estimate of lane 0 in the west half and of lane 1
+  in the east half, prefetch writer, and the ring node and configuration in the
+  north-west corner;
+- middle, beside banks 2 and 3: chain capture, warp, bank read mux and both
+  interpolators;
+- south-middle: both Kalman lanes with their dividers and square roots;
+- south: packer, writeback, result transmitter and the scan ports.
+
+The bands are not fenced. The pins and the banks pull the units towards their bands,
+and a region is added only where a placement shows a unit far from its band. Where
+the units of run place-2 ended up has not been measured yet.
+
+Pins
+----
+
+.. table:: Pin plan
+
+   ==========================================  =====  =======  ======================================
+   Ports                                       Edge   Layers   Span
+   ==========================================  =====  =======  ======================================
+   costs_tvalid, tready, tuser, tlast,         north  M5, M7   1.08 to 42.06 um (0.293 um apart)
+   costs_tdata[135:0]
+   ring_rst_n, core_rst_n, core_clk, ring_clk  north  M5, M7   42.06 to 46.06 um, centred on 44.064
+   costs_tdata[271:136], prefetch_tvalid,      north  M5, M7   46.06 to 87.05 um (0.201 um apart)
+   tready, tuser, tlast, prefetch_tdata[63:0]
+   results_*, scan_en, scan_mode, scan_in,     south  M5, M7   1.08 to 87.05 um in this order
+   scan_out, writeback_*                                       (0.661 um apart)
+   mv_in_valid, mv_in_data[31:0]               west   M6       y = 167.6 to 184.5 um (0.512 um apart)
+   ring_in_valid, ring_in_data[7:0]            west   M6       y = 323.5 to 328.1 um
+   mv_out_valid, mv_out_data[31:0]             east   M6       the offsets of their west counterparts
+   ring_out_valid, ring_out_data[7:0]          east   M6       the offsets of their west counterparts
+   ==========================================  =====  =======  ======================================
+
+Layers alternate from pin to pin on the north and south edges. Each east pin has the
+offset and layer of the west pin of the same name with ``in`` for ``out``, so that the
+chain and the ring pass straight through four abutted instances. The east pins lie
+over the bank column, which blocks only M1 to M4, and the chain sits at mid height
+next to the chain capture. Pins are 0.4 um long and of the layer's minimum width,
+snapped to the tracks by the pin placer.
+
+Power grid
+----------
+
+.. table:: Power grid
+
+   ======  =====================================  ==========  ========
+   Layer   Use                                    Width       Pitch
+   ======  =====================================  ==========  ========
+   M1, M2  rails along the rows                   0.018 um    0.54 um
+   M5      straps over the whole core             0.12 um     5.4 um
+   M5      straps across each bank's M4 stripes   0.12 um     2.7 um
+   M6      straps over the whole core             0.288 um    5.4 um
+   M7      straps, the block's supply pins        0.544 um    10.8 um
+   ======  =====================================  ==========  ========
+
+The chip connects to the M7 straps from M8 and M9. The vias between M6 and M7 are
+given a cut pitch of 0.34 by 0.08 um, because the default cut spacing is below the
+45 nm that the rule deck requires. Signals are routed on M2 to M7 and clocks on M4 to
+M7. The static drop must stay within 0.8 % of the supply at the typical corner, with
+3 mW for each bank. The drop has not been analysed yet.
+
+Clocking
+--------
+
+``core_clk`` and ``ring_clk`` enter at the middle of the north edge, beside their
+resets. Until the clock tree is built, timing uses ideal clocks, and the port budgets
+count from the clock edge, which ``at_mean_arrival`` turns into the mean arrival at
+the registers once the tree exists. The tree is planned for a mean insertion delay
+near 310 ps at the slow corner, every flop between 270 and 350 ps and a skew within
+80 ps. The banks' clock pins will be hung on the register tree after it is built,
+because the tree builder otherwise gives them a tree of their own that runs early.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a database to the settings of the flow and to
+this plan: outline and core margin, utilization, bank master, count, orientation,
+position, grid, order and pin side, the halo and keep-out blockages (and, once the
+cells are legalized, that no cell lies inside them), the edge and layer of every
+signal port, the lane and clock order on the north edge, the mirrored east pins, the
+scan flops and their enables, the scan chains once they are stitched, the supply
+connection of every cell, the power grid and its pins, and the routing layers. It
+fails on a damaged copy of the placed database (``make test-check-floorplan``), in
+which bank 2 is mirrored and one chain pin is moved.
