@@ -1,0 +1,1065 @@
+    // geometry of the loaded cases
+    int frames;
+    int stripe_width;
+    int frame_height;
+    int beats_per_frame;
+    int beats_per_tile_row;
+    int beats_per_block_row;
+    int tile_columns;
+    int block_rows;
+    int words_per_row;
+    int prefetch_per_frame;
+    int writeback_per_frame;
+    int writeback_per_row;
+
+    // run state
+
+    string test_name;
+    int seed = 1;
+    longint cycle = 0;
+    longint cycle_limit = 3000000;
+    int errors = 0;
+    bit checking = 0;
+    bit flushed = 0;
+    bit randomize_core = 1;
+    bit randomize_ring = 1;
+    int core_reset_edges = 0;
+    int core_release_edges = 0;
+    int ring_reset_edges = 0;
+    int ring_release_edges = 0;
+    longint last_progress = 0;
+    bit trace_core = $test$plusargs("trace_core");
+    bit trace_ring = $test$plusargs("trace_ring");
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= MAX_REPORTED)
+            $display("BENCH FAIL cycle %0d: %s", cycle, message);
+        if (errors == MAX_REPORTED)
+            $display("BENCH FAIL later failures are counted but not printed");
+    endfunction
+
+    int figure_frame_id = -1;
+    int figure_window = 10000;
+    longint figure_start = -1;
+    int figure_count = 0;
+
+    function automatic void finish_run();
+        if (figure_frame_id >= 0) begin
+            if (figure_start < 0 || cycle < figure_start + figure_window)
+                fail("throughput window was not completed");
+            else
+                $display("FIGURE sites_per_kcycle %0d", 2 * figure_count * 1000 / figure_window);
+        end
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d failures in test %s", errors, test_name);
+        $finish;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            core_reset_edges++;
+            core_release_edges = 0;
+        end else begin
+            core_reset_edges = 0;
+            core_release_edges++;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_reset_edges++;
+            ring_release_edges = 0;
+        end else begin
+            ring_reset_edges = 0;
+            ring_release_edges++;
+        end
+    end
+
+    // frame instances and sessions
+
+    typedef struct {
+        int frame_id;
+        int next;
+        int last;
+        bit discard;
+    } segment_t;
+
+    typedef struct {
+        int frame_id;
+        int beat;
+        longint cycle;
+        longint mark;
+        bit reported;
+    } expect_t;
+
+    int instance_frame [INSTANCES];
+    int instance_mask [SIDES][INSTANCES];
+    int instance_count = 0;
+    int session_instances [$];
+    bit session_active = 0;
+    int session_rows = 0;
+
+    segment_t cost_plan [QUEUE_SIDES][$];
+    segment_t prefetch_plan [QUEUE_SIDES][$];
+    bit cost_moved [SIDES];
+    bit prefetch_moved [SIDES];
+    bit cost_flipped [SIDES];
+    int cost_flip [longint];
+    longint session_accepted [SIDES];
+    longint prefetch_accepted [SIDES];
+    bit receiver_synced [SIDES];
+    bit cost_runs_on = 0;
+    bit prefetch_runs_on = 0;
+
+    int cost_wait_prefetch = 0;
+    longint cost_wait_cycle = -1;
+    int cost_gap = 0;
+    int prefetch_gap = 0;
+    int chain_gap = 0;
+
+    // late prefetch: the source stops at a beat until the costs have stalled at a given beat
+    longint prefetch_hold_at [QUEUE_SIDES][$];
+    longint prefetch_release_beat [QUEUE_SIDES][$];
+    int cost_stall_cycles [SIDES];
+
+    expect_t result_queue [QUEUE_SIDES][$];
+    expect_t writeback_queue [QUEUE_SIDES][$];
+    longint ready_count [SIDES];
+    longint ready_low_cycle [SIDES];
+    longint stall_cycle [SIDES];
+    longint writeback_latency = -1;
+
+    int results_ready_percent = 100;
+    int writeback_ready_percent = 100;
+    bit writeback_pauses = 0;
+    bit writeback_paused = 0;
+    int writeback_phase = 0;
+    longint drop_start [$];
+    longint drop_end [$];
+    bit upward_drops = 0;
+    int drop_count = 0;
+
+    // expected status per side
+    int clamped_expected [SIDES];
+    int clamped_dropped [SIDES];
+    int overrun_expected [SIDES];
+    int underrun_expected [SIDES];
+    int framing_expected [SIDES];
+
+    // chain source
+    bit chain_ready = 0;
+    int chain_next_row = 0;
+    int chain_active_row = -1;
+    int chain_word_next = 0;
+    int chain_late_wait = -1;
+    int chain_late_delay = 20;
+    int chain_mode [int];
+    longint chain_row_done [int];
+    logic mv_in_valid_history [2];
+    logic [31:0] mv_in_data_history [2];
+
+    function automatic bit chance(int percent);
+        return ($urandom % 100) < percent;
+    endfunction
+
+    function automatic int mask_slot(int mask);
+        return mask[0] ? 0 : 1;
+    endfunction
+
+    function automatic string position(int beat);
+        int tile_row = beat / beats_per_tile_row;
+        int tile_column = (beat % beats_per_tile_row) / 8;
+        int step = beat % 8;
+        return $sformatf("tile row %0d, tile column %0d, beat %0d of the tile", tile_row, tile_column, step);
+    endfunction
+
+    function automatic void flush_core();
+        for (int side = 0; side < SIDES; side++) begin
+            result_queue[side].delete();
+            writeback_queue[side].delete();
+            receiver_synced[side] = 0;
+            cost_stall_cycles[side] = 0;
+            prefetch_hold_at[side].delete();
+            prefetch_release_beat[side].delete();
+
+            // a source that runs on keeps the rest of its frame, which the design discards
+            if (cost_runs_on && cost_plan[side].size() > 0 && cost_plan[side][0].next > 0) begin
+                segment_t rest = cost_plan[side][0];
+                rest.discard = 1;
+                cost_plan[side].delete();
+                cost_plan[side].push_back(rest);
+            end else begin
+                cost_plan[side].delete();
+                costs_tvalid[side] = 0;
+                cost_moved[side] = 0;
+            end
+            if (prefetch_runs_on && prefetch_plan[side].size() > 0 && prefetch_plan[side][0].next > 0) begin
+                segment_t rest = prefetch_plan[side][0];
+                rest.discard = 1;
+                prefetch_plan[side].delete();
+                prefetch_plan[side].push_back(rest);
+            end else begin
+                prefetch_plan[side].delete();
+                prefetch_tvalid[side] = 0;
+                prefetch_moved[side] = 0;
+            end
+
+            clamped_expected[side] = 0;
+            clamped_dropped[side] = 0;
+            overrun_expected[side] = 0;
+            underrun_expected[side] = 0;
+            framing_expected[side] = 0;
+        end
+        session_active = 0;
+        chain_ready = 0;
+        chain_active_row = -1;
+        mv_in_valid = 0;
+        mv_in_data = 0;
+        drop_start.delete();
+        drop_end.delete();
+    endfunction
+
+    function automatic void drive_random_core();
+        for (int side = 0; side < SIDES; side++) begin
+            costs_tvalid[side] = $urandom;
+            costs_tdata[side] = {9{$urandom}};
+            costs_tlast[side] = $urandom;
+            costs_tuser[side] = $urandom;
+            prefetch_tvalid[side] = $urandom;
+            prefetch_tdata[side] = {$urandom, $urandom};
+            prefetch_tlast[side] = $urandom;
+            prefetch_tuser[side] = $urandom;
+            results_tready[side] = $urandom;
+            writeback_tready[side] = $urandom;
+            scan_in[side] = $urandom;
+            cost_moved[side] = 0;
+            prefetch_moved[side] = 0;
+        end
+        mv_in_valid = $urandom;
+        mv_in_data = $urandom;
+    endfunction
+
+    function automatic void drive_ready(int side);
+        bit ready = 1;
+        if (results_ready_percent < 100)
+            ready = chance(results_ready_percent);
+        while (drop_end.size() > 0 && cycle >= drop_end[0]) begin
+            void'(drop_start.pop_front());
+            void'(drop_end.pop_front());
+        end
+        if (drop_start.size() > 0 && cycle >= drop_start[0])
+            ready = 0;
+        results_tready[side] = ready;
+
+        ready = 1;
+        if (writeback_pauses) begin
+            if (writeback_phase == 0) begin
+                writeback_paused = !writeback_paused;
+                writeback_phase = writeback_paused ? 100 + $urandom % 300 : 200 + $urandom % 400;
+            end
+            writeback_phase--;
+            ready = !writeback_paused;
+        end else if (writeback_ready_percent < 100) begin
+            ready = chance(writeback_ready_percent);
+        end
+        writeback_tready[side] = ready;
+    endfunction
+
+    function automatic void count_ready(int side);
+        ready_count[side] += results_tready[side];
+        if (!results_tready[side])
+            ready_low_cycle[side] = cycle;
+        if (!results_tready[side] || !writeback_tready[side])
+            stall_cycle[side] = cycle;
+    endfunction
+
+    function automatic void accept_cost(int side);
+        segment_t segment = cost_plan[side][0];
+        int beat = segment.next;
+        longint index;
+        int tile_row;
+        int tile_column;
+        int step;
+        expect_t entry;
+
+        last_progress = cycle;
+        if (trace_core)
+            $display("cycle %0d: side %0d accepted beat %0d of frame instance %0d, discard %b, results_tready %b", cycle, side, beat, segment.frame_id, segment.discard, results_tready[side]);
+        if (segment.discard)
+            return;
+        index = session_accepted[side];
+        session_accepted[side]++;
+        if (!receiver_synced[side]) begin
+            if (!costs_tuser[side])
+                fail($sformatf("side %0d: bench error, session beat %0d without tuser before frame sync", side, index));
+            receiver_synced[side] = 1;
+        end
+        if (cost_flipped[side])
+            framing_expected[side]++;
+
+        entry.frame_id = segment.frame_id;
+        entry.beat = beat;
+        entry.cycle = cycle;
+        entry.mark = ready_count[side] - results_tready[side];
+        entry.reported = 0;
+        result_queue[side].push_back(entry);
+
+        tile_row = beat / beats_per_tile_row;
+        tile_column = (beat % beats_per_tile_row) / 8;
+        step = beat % 8;
+        if (step == 7 && tile_column % 2 == 1 && tile_column >= 9 && tile_column <= tile_columns - 9) begin
+            entry.beat = tile_row * writeback_per_row + (tile_column - 9) / 2;
+            entry.mark = 0;
+            writeback_queue[side].push_back(entry);
+        end
+
+        if (index % beats_per_block_row == 0) begin
+            int row = index / beats_per_block_row;
+            if (!chain_row_done.exists(row))
+                fail($sformatf("side %0d: first beat of block row %0d (session) entered before any of its vectors were sent (entry rule of the motion-vector store)", side, row));
+            else if (cycle <= chain_row_done[row] + side)
+                fail($sformatf("side %0d: first beat of block row %0d entered in cycle %0d, but its last vector was sent in cycle %0d (entry must hold for late vectors)", side, row, cycle, chain_row_done[row]));
+        end
+
+        if (upward_drops && step == 7 && tile_column == tile_columns - 1 && tile_row % 2 == 0 && tile_row >= 2) begin
+            int delay = drop_count % 12;
+            int length = 1 + (drop_count / 12) % 3;
+            drop_start.push_back(cycle + delay);
+            drop_end.push_back(cycle + delay + length);
+            drop_count++;
+        end
+    endfunction
+
+    function automatic void drive_costs(int side);
+        if (cost_moved[side]) begin
+            cost_plan[side][0].next++;
+            if (cost_plan[side][0].next == cost_plan[side][0].last)
+                void'(cost_plan[side].pop_front());
+            costs_tvalid[side] = 0;
+            cost_moved[side] = 0;
+        end
+
+        if (!costs_tvalid[side] && cost_plan[side].size() > 0) begin
+            segment_t segment = cost_plan[side][0];
+            bit allowed = segment.discard || session_active;
+            if (allowed && !segment.discard && prefetch_accepted[side] < cost_wait_prefetch)
+                allowed = 0;
+            if (allowed && !segment.discard && cost_wait_prefetch > 0 && session_accepted[side] == 0) begin
+                if (cost_wait_cycle < 0)
+                    cost_wait_cycle = cycle + 16;
+                allowed = cycle >= cost_wait_cycle;
+            end
+            if (allowed && !chance(cost_gap)) begin
+                logic [275:0] word = cost_word(side, instance_frame[segment.frame_id] * beats_per_frame + segment.next);
+                int flip = 0;
+                if (!segment.discard && cost_flip.exists(session_accepted[side]))
+                    flip = cost_flip[session_accepted[side]];
+                costs_tdata[side] = word[271:0];
+                costs_tuser[side] = word[272] ^ flip[0];
+                costs_tlast[side] = word[273] ^ flip[1];
+                costs_tvalid[side] = 1;
+                cost_flipped[side] = flip != 0;
+            end
+        end
+
+        if (costs_tvalid[side] && !costs_tready[side] && cost_plan[side].size() > 0 && !cost_plan[side][0].discard
+                && prefetch_release_beat[side].size() > 0 && session_accepted[side] == prefetch_release_beat[side][0]) begin
+            cost_stall_cycles[side]++;
+            if (cost_stall_cycles[side] >= 40) begin
+                void'(prefetch_hold_at[side].pop_front());
+                void'(prefetch_release_beat[side].pop_front());
+                underrun_expected[side]++;
+                cost_stall_cycles[side] = 0;
+            end
+        end else begin
+            cost_stall_cycles[side] = 0;
+        end
+
+        if (costs_tvalid[side] && costs_tready[side]) begin
+            cost_moved[side] = 1;
+            accept_cost(side);
+        end
+    endfunction
+
+    function automatic void drive_prefetch(int side);
+        if (prefetch_moved[side]) begin
+            prefetch_plan[side][0].next++;
+            if (prefetch_plan[side][0].next == prefetch_plan[side][0].last)
+                void'(prefetch_plan[side].pop_front());
+            prefetch_tvalid[side] = 0;
+            prefetch_moved[side] = 0;
+        end
+
+        if (!prefetch_tvalid[side] && prefetch_plan[side].size() > 0) begin
+            segment_t segment = prefetch_plan[side][0];
+            bit allowed = segment.discard || session_active;
+            if (allowed && !segment.discard && prefetch_hold_at[side].size() > 0
+                    && prefetch_accepted[side] == prefetch_hold_at[side][0])
+                allowed = 0;
+            if (allowed && !chance(prefetch_gap)) begin
+                logic [67:0] word = prefetch_word(side, segment.frame_id * prefetch_per_frame + segment.next);
+                prefetch_tdata[side] = word[63:0];
+                prefetch_tuser[side] = word[64];
+                prefetch_tlast[side] = word[65];
+                prefetch_tvalid[side] = 1;
+            end
+        end
+
+        if (prefetch_tvalid[side] && prefetch_tready[side]) begin
+            prefetch_moved[side] = 1;
+            last_progress = cycle;
+            if (!prefetch_plan[side][0].discard)
+                prefetch_accepted[side]++;
+        end
+    endfunction
+
+    function automatic longint least_accepted();
+        longint least = session_accepted[0];
+        for (int side = 1; side < SIDES; side++)
+            if (session_accepted[side] < least)
+                least = session_accepted[side];
+        return least;
+    endfunction
+
+    function automatic logic [29:0] row_word(int row, int word);
+        int frame = instance_frame[session_instances[row / block_rows]];
+        return chain_memory[(frame * block_rows + row % block_rows) * words_per_row + word][29:0];
+    endfunction
+
+    function automatic void drive_chain();
+        mv_in_valid = 0;
+        mv_in_data = 0;
+        if (!session_active || !chain_ready)
+            return;
+
+        if (chain_active_row < 0 && chain_next_row < session_rows) begin
+            int row = chain_next_row;
+            int mode = chain_mode.exists(row) ? chain_mode[row] : 0;
+            longint accepted = least_accepted();
+            bit open = 0;
+            case (mode)
+                0: open = row == 0 || accepted >= longint'(row - 1) * beats_per_block_row + 1;
+                1: if (accepted >= longint'(row) * beats_per_block_row) begin
+                    if (chain_late_wait < 0)
+                        chain_late_wait = chain_late_delay + $urandom % 8;
+                    else if (chain_late_wait == 0)
+                        open = 1;
+                    else
+                        chain_late_wait--;
+                end
+                default: open = accepted >= longint'(row - 2) * beats_per_block_row + 1;
+            endcase
+            if (open && mode == 2) begin
+                for (int word = 0; word < words_per_row; word++)
+                    if (row_word(row, word) != row_word(row - 2, word))
+                        fail($sformatf("bench error: early block row %0d does not repeat the vectors of block row %0d, so its results cannot be judged", row, row - 2));
+            end
+            if (open) begin
+                chain_active_row = row;
+                chain_word_next = 0;
+                chain_late_wait = -1;
+            end
+        end
+
+        if (chain_active_row >= 0 && !chance(chain_gap)) begin
+            int row = chain_active_row;
+            int frame = instance_frame[session_instances[row / block_rows]];
+            int address = (frame * block_rows + row % block_rows) * words_per_row + chain_word_next;
+            logic [31:0] word = chain_memory[address][31:0];
+            logic signed [8:0] vertical = word[17:9];
+            bit early = chain_mode.exists(row) && chain_mode[row] == 2;
+            mv_in_valid = 1;
+            mv_in_data = word;
+            for (int side = 0; side < SIDES; side++) begin
+                if (early)
+                    overrun_expected[side]++;
+                if (vertical < -10 || vertical > 9) begin
+                    if (early)
+                        clamped_dropped[side]++;
+                    else
+                        clamped_expected[side]++;
+                end
+            end
+            chain_word_next++;
+            if (trace_core && chain_word_next == 1)
+                $display("cycle %0d: first vector word of block row %0d (session), cost beats accepted %0d", cycle, row, least_accepted());
+            if (chain_word_next == words_per_row) begin
+                if (trace_core)
+                    $display("cycle %0d: last vector word of block row %0d (session)", cycle, row);
+                chain_row_done[row] = cycle;
+                chain_active_row = -1;
+                chain_next_row++;
+            end
+        end
+    endfunction
+
+    function automatic void check_results(int side);
+        bit moved = results_tvalid[side] && results_tready[side];
+        if (moved && checking) begin
+            last_progress = cycle;
+            if (result_queue[side].size() == 0) begin
+                fail($sformatf("side %0d: result beat %h (user %b last %b) with no cost beat outstanding (one result for every cost beat)",
+                               side, results_tdata[side], results_tuser[side], results_tlast[side]));
+            end else begin
+                expect_t entry = result_queue[side].pop_front();
+                int frame = instance_frame[entry.frame_id];
+                int index = frame * beats_per_frame + entry.beat;
+                logic [41:0] seen = {results_tlast[side], results_tuser[side], results_tdata[side]};
+                int mask = instance_mask[side][entry.frame_id];
+                int agreeing = {seen == result_word(side, 1, index), seen == result_word(side, 0, index)};
+                if ((mask & agreeing) == 0) begin
+                    logic [41:0] wanted = result_word(side, mask_slot(mask), index);
+                    fail($sformatf("side %0d: result of frame %0d beat %0d (%s) is %h user %b last %b, expected %h user %b last %b (function of the specification, results_tuser and results_tlast repeat the position)",
+                                   side, frame, entry.beat, position(entry.beat), seen[39:0], seen[40], seen[41],
+                                   wanted[39:0], wanted[40], wanted[41]));
+                end else begin
+                    instance_mask[side][entry.frame_id] = mask & agreeing;
+                end
+                if (ready_low_cycle[side] < entry.cycle - 1 && cycle != entry.cycle + LATENCY)
+                    fail($sformatf("side %0d: result of frame %0d beat %0d left %0d cycles after its cost beat with results_tready high from the cycle before it on, expected %0d",
+                                   side, frame, entry.beat, cycle - entry.cycle, LATENCY));
+                if (figure_frame_id == entry.frame_id && entry.beat == beats_per_tile_row && side == 0)
+                    figure_start = cycle;
+            end
+            if (figure_start >= 0 && cycle < figure_start + figure_window && side == 0)
+                figure_count++;
+        end
+
+        if (result_queue[side].size() > 0 && !result_queue[side][0].reported) begin
+            longint age = ready_count[side] - result_queue[side][0].mark;
+            if (age > LATENCY_BOUND) begin
+                fail($sformatf("side %0d: result of frame %0d beat %0d not out after %0d cycles with results_tready high (bound %0d)",
+                               side, instance_frame[result_queue[side][0].frame_id], result_queue[side][0].beat, age - 1, LATENCY_BOUND));
+                result_queue[side][0].reported = 1;
+            end
+        end
+    endfunction
+
+    function automatic void check_writeback(int side);
+        if (writeback_tvalid[side] && writeback_tready[side] && checking) begin
+            last_progress = cycle;
+            if (writeback_queue[side].size() == 0) begin
+                fail($sformatf("side %0d: writeback beat %h (user %b last %b) before the last beat of its tile entered",
+                               side, writeback_tdata[side], writeback_tuser[side], writeback_tlast[side]));
+            end else begin
+                expect_t entry = writeback_queue[side].pop_front();
+                int frame = instance_frame[entry.frame_id];
+                int index = frame * writeback_per_frame + entry.beat;
+                logic [65:0] seen = {writeback_tlast[side], writeback_tuser[side], writeback_tdata[side]};
+                int mask = instance_mask[side][entry.frame_id];
+                int agreeing = {seen == writeback_word(side, 1, index), seen == writeback_word(side, 0, index)};
+                if ((mask & agreeing) == 0) begin
+                    logic [65:0] wanted = writeback_word(side, mask_slot(mask), index);
+                    fail($sformatf("side %0d: writeback of frame %0d beat %0d (tile row %0d, tiles %0d and %0d) is %h user %b last %b, expected %h user %b last %b (tile packer and tile record of the specification)",
+                                   side, frame, entry.beat, entry.beat / writeback_per_row, 8 + 2 * (entry.beat % writeback_per_row),
+                                   9 + 2 * (entry.beat % writeback_per_row), seen[63:0], seen[64], seen[65], wanted[63:0], wanted[64], wanted[65]));
+                end else begin
+                    instance_mask[side][entry.frame_id] = mask & agreeing;
+                end
+                if (stall_cycle[side] < entry.cycle - 64) begin
+                    longint latency = cycle - entry.cycle;
+                    if (writeback_latency < 0) begin
+                        writeback_latency = latency;
+                        $display("writeback latency %0d cycles after the last beat of the tile", latency);
+                    end else if (latency != writeback_latency) begin
+                        fail($sformatf("side %0d: writeback of frame %0d beat %0d left %0d cycles after its tile, earlier records took %0d (fixed writeback latency)",
+                                       side, frame, entry.beat, latency, writeback_latency));
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // output rules that hold in every cycle
+    logic held_result_valid [SIDES];
+    logic [41:0] held_result [SIDES];
+    logic held_writeback_valid [SIDES];
+    logic [65:0] held_writeback [SIDES];
+
+    function automatic void check_ports(int side);
+        bit quiet = core_reset_edges >= RESET_SETTLE;
+        if (quiet && (costs_tready[side] || prefetch_tready[side] || results_tvalid[side] || writeback_tvalid[side] || scan_out[side] != 0))
+            fail($sformatf("side %0d: in core reset costs_tready %b prefetch_tready %b results_tvalid %b writeback_tvalid %b scan_out %h, all must be 0",
+                           side, costs_tready[side], prefetch_tready[side], results_tvalid[side], writeback_tvalid[side], scan_out[side]));
+        if (checking && core_reset_edges == 0) begin
+            if (held_result_valid[side] && (!results_tvalid[side] || held_result[side] != {results_tlast[side], results_tuser[side], results_tdata[side]}))
+                fail($sformatf("side %0d: results_tvalid %b data %h changed while waiting for results_tready (stream rule)", side, results_tvalid[side], results_tdata[side]));
+            if (held_writeback_valid[side] && (!writeback_tvalid[side] || held_writeback[side] != {writeback_tlast[side], writeback_tuser[side], writeback_tdata[side]}))
+                fail($sformatf("side %0d: writeback_tvalid %b data %h changed while waiting for writeback_tready (stream rule)", side, writeback_tvalid[side], writeback_tdata[side]));
+        end
+        held_result_valid[side] = results_tvalid[side] && !results_tready[side];
+        held_result[side] = {results_tlast[side], results_tuser[side], results_tdata[side]};
+        held_writeback_valid[side] = writeback_tvalid[side] && !writeback_tready[side];
+        held_writeback[side] = {writeback_tlast[side], writeback_tuser[side], writeback_tdata[side]};
+    endfunction
+
+    function automatic void check_chain_output();
+        if (core_reset_edges >= RESET_SETTLE && (mv_out_valid || mv_out_data != 0))
+            fail($sformatf("mv_out_valid %b mv_out_data %h in core reset, both must be 0", mv_out_valid, mv_out_data));
+        if (core_release_edges >= RESET_SETTLE + SIDES
+                && (mv_out_valid != mv_in_valid_history[SIDES - 1] || mv_out_data != mv_in_data_history[SIDES - 1]))
+            fail($sformatf("mv_out_valid %b mv_out_data %h, expected %b %h from the chain input (one register per instance)",
+                           mv_out_valid, mv_out_data, mv_in_valid_history[SIDES - 1], mv_in_data_history[SIDES - 1]));
+        for (int stage = SIDES - 1; stage > 0; stage--) begin
+            mv_in_valid_history[stage] = mv_in_valid_history[stage - 1];
+            mv_in_data_history[stage] = mv_in_data_history[stage - 1];
+        end
+        mv_in_valid_history[0] = mv_in_valid;
+        mv_in_data_history[0] = mv_in_data;
+    endfunction
+
+    function automatic string progress();
+        string text = $sformatf("vector rows sent %0d of %0d", chain_next_row, session_rows);
+        for (int side = 0; side < SIDES; side++)
+            text = {text, $sformatf(", side %0d: cost beats accepted %0d, prefetch beats accepted %0d, segments left %0d and %0d, results due %0d, writebacks due %0d, costs_tvalid %b costs_tready %b prefetch_tvalid %b prefetch_tready %b",
+                                    side, session_accepted[side], prefetch_accepted[side], cost_plan[side].size(), prefetch_plan[side].size(),
+                                    result_queue[side].size(), writeback_queue[side].size(), costs_tvalid[side], costs_tready[side],
+                                    prefetch_tvalid[side], prefetch_tready[side])};
+        return text;
+    endfunction
+
+    function automatic bit session_done();
+        if (!session_active || chain_next_row < session_rows)
+            return 0;
+        for (int side = 0; side < SIDES; side++)
+            if (cost_plan[side].size() > 0 || prefetch_plan[side].size() > 0
+                    || result_queue[side].size() > 0 || writeback_queue[side].size() > 0)
+                return 0;
+        return 1;
+    endfunction
+
+    // core engine: inputs change and outputs are read at the falling edge
+
+    always @(negedge core_clk) begin
+        cycle++;
+        if (cycle > cycle_limit) begin
+            fail($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
+            finish_run();
+        end
+        if (session_active && cycle - last_progress > 20000) begin
+            fail($sformatf("watchdog: no transfer on any stream for 20000 cycles (%s)", progress()));
+            finish_run();
+        end
+
+        if (core_reset_edges == 0)
+            flushed = 0;
+        if (core_reset_edges >= RESET_SETTLE && !flushed) begin
+            flush_core();
+            flushed = 1;
+            checking = 1;
+        end
+
+        if (!core_rst_n && randomize_core) begin
+            drive_random_core();
+            for (int side = 0; side < SIDES; side++)
+                count_ready(side);
+        end else begin
+            if (core_rst_n && randomize_core) begin
+                randomize_core = 0;
+                for (int side = 0; side < SIDES; side++) begin
+                    costs_tvalid[side] = 0;
+                    prefetch_tvalid[side] = 0;
+                end
+            end
+            for (int side = 0; side < SIDES; side++) begin
+                scan_in[side] = 0;
+                drive_ready(side);
+                count_ready(side);
+            end
+            if (!core_rst_n && flushed) begin
+                for (int side = 0; side < SIDES; side++) begin
+                    costs_tvalid[side] = 0;
+                    prefetch_tvalid[side] = 0;
+                end
+                mv_in_valid = 0;
+                mv_in_data = 0;
+            end else begin
+                // vectors are decided before the cost handshake of this cycle is counted
+                drive_chain();
+                for (int side = 0; side < SIDES; side++) begin
+                    drive_costs(side);
+                    drive_prefetch(side);
+                end
+            end
+        end
+
+        if (core_rst_n && !chain_ready && core_release_edges > 0) begin
+            bit all_ready;
+            all_ready = 1;
+            for (int side = 0; side < SIDES; side++)
+                all_ready &= prefetch_tready[side];
+            chain_ready = all_ready;
+        end
+
+        for (int side = 0; side < SIDES; side++) begin
+            check_results(side);
+            check_writeback(side);
+            check_ports(side);
+        end
+        check_chain_output();
+    end
+
+    // ring model and checker
+
+    typedef struct {
+        logic valid;
+        logic [7:0] data;
+        bit known;
+    } ring_byte_t;
+
+    typedef struct {
+        logic [7:0] header;
+        logic [15:0] value;
+    } response_t;
+
+    logic [15:0] ring_register [NODES][16];
+    int ring_count [NODES];
+    logic [7:0] ring_header [NODES];
+    logic [15:0] ring_data [NODES];
+    ring_byte_t ring_line [$];
+    int ring_out_count = 0;
+    logic [7:0] ring_out_header;
+    logic [15:0] ring_out_value;
+    response_t ring_responses [$];
+    longint ring_cycle = 0;
+
+    function automatic logic [15:0] register_default(int address);
+        case (address)
+            0: return 16'hFFE0;
+            1: return 16'd1984;
+            2: return 16'd7680;
+            3: return 16'd4320;
+            4: return 16'h0400;
+            5: return 16'h0010;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic void ring_model_reset();
+        for (int node = 0; node < NODES; node++) begin
+            for (int address = 0; address < 16; address++)
+                ring_register[node][address] = register_default(address);
+            ring_count[node] = 0;
+        end
+        ring_line.delete();
+        ring_out_count = 0;
+    endfunction
+
+    function automatic void ring_node(int node, inout ring_byte_t item);
+        int place = ring_count[node] % 3;
+        logic [1:0] operation;
+        logic [1:0] hop;
+        logic [3:0] address;
+        int part;
+
+        ring_count[node]++;
+        if (place == 0) begin
+            ring_header[node] = item.data;
+            operation = item.data[7:6];
+            hop = item.data[5:4];
+            address = item.data[3:0];
+            if (operation == 2'b01 || operation == 2'b10)
+                item.data = hop == 0 ? {4'b1100, address} : {operation, hop - 2'd1, address};
+            return;
+        end
+
+        operation = ring_header[node][7:6];
+        hop = ring_header[node][5:4];
+        address = ring_header[node][3:0];
+        part = place - 1;
+        ring_data[node][8 * part +: 8] = item.data;
+        if (operation == 2'b00) begin
+            if (part == 1 && address <= 5)
+                ring_register[node][address] = ring_data[node];
+        end else if (operation == 2'b01 && hop == 0) begin
+            if (address <= 5) begin
+                if (part == 1)
+                    ring_register[node][address] = ring_data[node];
+            end else if (address >= 8 && address <= 11) begin
+                item.known = 0;
+            end else begin
+                item.data = 0;
+            end
+        end else if (operation == 2'b10 && hop == 0) begin
+            if (address <= 5)
+                item.data = ring_register[node][address][8 * part +: 8];
+            else if (address >= 8 && address <= 11)
+                item.known = 0;
+            else
+                item.data = 0;
+        end
+    endfunction
+
+    always @(negedge ring_clk) begin
+        ring_cycle++;
+        if (trace_ring)
+            $display("ring %0d: reset %b/%0d in %b %h out %b %h", ring_cycle, ring_rst_n, ring_release_edges, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+        if (!ring_rst_n || ring_release_edges < 4) begin
+            ring_model_reset();
+            if (ring_reset_edges >= RESET_SETTLE && ring_out_valid)
+                fail($sformatf("ring_out_valid %b data %h in ring reset, must be 0", ring_out_valid, ring_out_data));
+        end else begin
+            ring_byte_t item;
+            item.valid = ring_sampled_valid;
+            item.data = ring_sampled_data;
+            item.known = 1;
+            if (ring_sampled_valid)
+                for (int node = 0; node < NODES; node++)
+                    ring_node(node, item);
+            ring_line.push_back(item);
+            if (ring_line.size() == NODES) begin
+                ring_byte_t wanted;
+                wanted = ring_line.pop_front();
+                if (ring_out_valid !== wanted.valid || (wanted.valid && wanted.known && ring_out_data !== wanted.data))
+                    fail($sformatf("ring_out_valid %b data %h, expected %b %h (ring operations, one ring_clk register a node)",
+                                   ring_out_valid, ring_out_data, wanted.valid, wanted.valid ? wanted.data : 8'h00));
+                if (ring_out_valid) begin
+                    int place;
+                    place = ring_out_count % 3;
+                    ring_out_count++;
+                    if (place == 0)
+                        ring_out_header = ring_out_data;
+                    else
+                        ring_out_value[8 * (place - 1) +: 8] = ring_out_data;
+                    if (place == 2) begin
+                        response_t response;
+                        response.header = ring_out_header;
+                        response.value = ring_out_value;
+                        ring_responses.push_back(response);
+                    end
+                end
+            end
+        end
+    end
+
+    always @(negedge ring_clk) begin
+        if (!ring_rst_n && randomize_ring) begin
+            ring_in_valid = $urandom;
+            ring_in_data = $urandom;
+        end
+    end
+
+    logic ring_sampled_valid = 0;
+    logic [7:0] ring_sampled_data = 0;
+
+    always @(posedge ring_clk) begin
+        ring_sampled_valid <= ring_in_valid;
+        ring_sampled_data <= ring_in_data;
+    end
+
+    // sequencing helpers
+
+    task automatic core_cycles(int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic ring_cycles(int count);
+        repeat (count) @(posedge ring_clk);
+    endtask
+
+    task automatic ring_send(logic [7:0] header, logic [15:0] value, int gap);
+        logic [7:0] bytes [3] = '{header, value[7:0], value[15:8]};
+        for (int item = 0; item < 3; item++) begin
+            @(negedge ring_clk);
+            ring_in_valid = 1;
+            ring_in_data = bytes[item];
+            if (item < 2)
+                repeat (gap) begin
+                    @(negedge ring_clk);
+                    ring_in_valid = 0;
+                    ring_in_data = $urandom;
+                end
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+        ring_in_data = 0;
+    endtask
+
+    task automatic ring_response(logic [7:0] header, output logic [15:0] value);
+        int waited = 0;
+        value = 0;
+        while (ring_responses.size() == 0 && waited < NODES + 8) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (ring_responses.size() == 0) begin
+            fail($sformatf("no packet came back on the ring for header %h", header));
+        end else begin
+            response_t response = ring_responses.pop_front();
+            if (response.header != header)
+                fail($sformatf("ring returned header %h, expected %h", response.header, header));
+            value = response.value;
+        end
+    endtask
+
+    task automatic ring_write(int hop, int address, logic [15:0] value, int gap = 0);
+        logic [15:0] returned;
+        ring_responses.delete();
+        ring_send({2'b01, 2'(hop), 4'(address)}, value, gap);
+        if (hop < NODES)
+            ring_response({4'b1100, 4'(address)}, returned);
+        else
+            ring_response({2'b01, 2'(hop - NODES), 4'(address)}, returned);
+    endtask
+
+    task automatic ring_read(int hop, int address, output logic [15:0] value, input int gap = 0);
+        ring_responses.delete();
+        ring_send({2'b10, 2'(hop), 4'(address)}, 16'h0000, gap);
+        if (hop < NODES)
+            ring_response({4'b1100, 4'(address)}, value);
+        else
+            ring_response({2'b10, 2'(hop - NODES), 4'(address)}, value);
+    endtask
+
+    task automatic configure(int slot, int first = 0, int last = 5);
+        for (int side = 0; side < SIDES; side++)
+            for (int address = first; address <= last; address++)
+                ring_write(side, address, register_value(side, slot, address));
+    endtask
+
+    task automatic check_status(string label, bit underrun_known = 1);
+        logic [15:0] value;
+        ring_cycles(30);
+        for (int side = 0; side < SIDES; side++) begin
+            ring_read(side, 8, value);
+            if (value != clamped_expected[side] && value != clamped_expected[side] + clamped_dropped[side])
+                fail($sformatf("%s: side %0d STAT_CLAMPED reads %0d, expected %0d", label, side, value, clamped_expected[side]));
+            ring_read(side, 9, value);
+            if (value != overrun_expected[side])
+                fail($sformatf("%s: side %0d STAT_OVERRUN reads %0d, expected %0d", label, side, value, overrun_expected[side]));
+            ring_read(side, 10, value);
+            if (underrun_known && value != underrun_expected[side])
+                fail($sformatf("%s: side %0d STAT_UNDERRUN reads %0d, expected %0d", label, side, value, underrun_expected[side]));
+            ring_read(side, 11, value);
+            if (value != framing_expected[side])
+                fail($sformatf("%s: side %0d STAT_FRAMING reads %0d, expected %0d", label, side, value, framing_expected[side]));
+        end
+    endtask
+
+    task automatic start_session(int list [$], int mask, int wait_prefetch = 0);
+        session_instances.delete();
+        foreach (list[item]) begin
+            int id = instance_count;
+            instance_count++;
+            instance_frame[id] = list[item];
+            session_instances.push_back(id);
+            for (int side = 0; side < SIDES; side++) begin
+                segment_t segment;
+                instance_mask[side][id] = mask;
+                segment.frame_id = id;
+                segment.next = 0;
+                segment.last = beats_per_frame;
+                segment.discard = 0;
+                cost_plan[side].push_back(segment);
+                segment.frame_id = list[item];
+                segment.last = prefetch_per_frame;
+                prefetch_plan[side].push_back(segment);
+            end
+        end
+        for (int side = 0; side < SIDES; side++) begin
+            session_accepted[side] = 0;
+            prefetch_accepted[side] = 0;
+        end
+        cost_flip.delete();
+        cost_wait_prefetch = wait_prefetch;
+        cost_wait_cycle = -1;
+        session_rows = list.size() * block_rows;
+        chain_next_row = 0;
+        chain_active_row = -1;
+        chain_late_wait = -1;
+        chain_mode.delete();
+        chain_row_done.delete();
+        last_progress = cycle;
+        session_active = 1;
+    endtask
+
+    task automatic finish_session(string label);
+        longint started = cycle;
+        while (!session_done()) begin
+            @(posedge core_clk);
+            if (cycle - started > 400000) begin
+                fail($sformatf("watchdog: %s did not finish (%s)", label, progress()));
+                finish_run();
+            end
+        end
+        session_active = 0;
+        for (int side = 0; side < SIDES; side++)
+            for (int item = 0; item < session_instances.size(); item++)
+                if (instance_mask[side][session_instances[item]] == 3)
+                    fail($sformatf("%s: bench error, outcome of frame instance %0d undecided", label, item));
+    endtask
+
+    function automatic int outcome(int list_item);
+        return instance_mask[0][session_instances[list_item]];
+    endfunction
+
+    // the prefetch of two pairs is complete before the first cost beat, so that no tile row waits
+    function automatic int two_pairs();
+        return stripe_width / 2;
+    endfunction
+
+    realtime reset_asserted;
+
+    task automatic assert_core_reset(bit random_inputs);
+        @(posedge core_clk);
+        #(0.37 * core_period);
+        randomize_core = random_inputs;
+        core_rst_n = 0;
+        reset_asserted = $realtime;
+        wait (flushed);
+    endtask
+
+    // the length counts from the assertion, so that a new session can be set up inside the reset
+    task automatic release_core_reset(real length);
+        realtime remaining = reset_asserted + length * core_period - $realtime;
+        if (remaining <= 0)
+            fail("bench error: core reset release is already past its time");
+        else
+            #(remaining);
+        core_rst_n = 1;
+    endtask
+
+    task automatic ring_reset(int length, bit random_inputs);
+        @(posedge ring_clk);
+        #(1.3 * core_period);
+        randomize_ring = random_inputs;
+        ring_rst_n = 0;
+        #(length * 10.0 * core_period);
+        ring_rst_n = 1;
+        randomize_ring = 0;
+        ring_in_valid = 0;
+        ring_in_data = 0;
+        ring_cycles(5);
+    endtask
+
+    task automatic wait_chain_ready();
+        longint started = cycle;
+        while (!chain_ready) begin
+            @(posedge core_clk);
+            if (cycle - started > 2000) begin
+                fail("prefetch_tready never rose after the core reset (configuration reload)");
+                finish_run();
+            end
+        end
+    endtask
+
+    // power-up: random inputs, minimum ring reset, longer core reset, configuration once both have ended
+    task automatic bring_up(int slot);
+        ring_rst_n = 0;
+        core_rst_n = 0;
+        #(4 * 10.0 * core_period + 0.31 * core_period);
+        ring_rst_n = 1;
+        randomize_ring = 0;
+        ring_in_valid = 0;
+        ring_in_data = 0;
+        #(20.4 * core_period);
+        core_rst_n = 1;
+        ring_cycles(5);
+        wait_chain_ready();
+        configure(slot);
+        ring_cycles(30);
+    endtask

@@ -19,14 +19,18 @@ Status
 **Not signed off.** The design is at the trial-netlist stage: the RTL, model,
 testbenches, constraints and the flow through placement are in place, and the
 clock tree, routing, GDS, hand-off views and a whole `signoff run` are still to
-come. Figures below come from commit 4389b6f and the runs named, unless a row
+come. Figures below come from commit d7144b9 and the runs named, unless a row
 says otherwise.
 
 Closed:
 - RTL of every unit, bit-exact against the reference model on all ten cases.
 - `signoff run signoff/tdf.toml --only lock,design,bench,mutants`: PASS
   (bench 10 runs; mutants 29 of 30 and 20 of 20 caught).
-- `signoff run signoff/tdf_pair.toml --only lock,design,bench`: see CI.
+- `signoff run signoff/tdf_pair.toml --only lock,design,bench`: PASS (2 runs).
+- `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair`:
+  PARTIAL with every judged check passed (lock, placement, sdc, constrained,
+  exceptions).
+- CI (`make ci`, 10 steps, about 14 minutes on 8 threads): 10 passed.
 - Placement of `tdf` at SS within the -50 ps bound of this stage (run place-2).
 
 Open (each is listed in `signoff/pending` once a whole run exists):
@@ -50,7 +54,7 @@ Targets
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
 | core clock | 1.0 GHz at SS | placed WNS -30.8 ps, no repair, ideal clocks | place-2 |
-| cells | planned 100,000 | 86,745 synthesized | synthesis of commit 4389b6f |
+| cells | planned 100,000 | 86,745 synthesized | synthesis of commit d7144b9 |
 | outline | 4:1, 54% start | 88.1 x 352.1 um, 54.6% | place-2 |
 | ring clock, scan shift | 100 MHz, 200 MHz | not yet timed | open |
 | setup and hold uncertainty | 30 ps (ring 300 ps), 8 ps | in the SDC | constraints |
