@@ -296,8 +296,8 @@ A pair is released, and its slot becomes free, when the read of the last beat of
 tile row 2P + 2 has been captured in a cycle in which the pipeline advanced. At
 the end of the frame's last tile row every pair that is still held is released in
 the same way. A read is captured in a later cycle than it is issued, and a frozen
-capture cycle reissues the read, so the release must wait for the capture and not
-the issue. The prefetch writer never writes a slot that is held, so a prefetch
+capture cycle reissues the read, so the release waits for the capture of the read, not for
+its request. The prefetch writer never writes a slot that is held, so a prefetch
 write never meets a read.
 
 The prefetch stream delivers the prior records in raster order, W/8 beats a tile

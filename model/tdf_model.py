@@ -10,7 +10,7 @@ VERTICAL_MIN = -10
 VERTICAL_MAX = 9
 
 
-# number helpers
+# rounding and saturation
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1

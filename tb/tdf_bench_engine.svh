@@ -851,7 +851,7 @@
         ring_sampled_data <= ring_in_data;
     end
 
-    // sequencing helpers
+    // sequencing tasks
 
     task automatic core_cycles(int count);
         repeat (count) @(posedge core_clk);
