@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TDF := build/tdf
+VIEWS := $(TDF)/views
+KIT := $(FLOW_HOME)/platforms/asap7
 PAIR := build/tdf_pair
 OPENROAD := openroad -no_init -exit
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -15,13 +17,20 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE ci synth floorplan global-place place check-floorplan test-check-floorplan synth-pair early ci-flow image clean-tdf
+.PHONY: FORCE ci own-checks check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
 global-place: $(TDF)/global_place.odb
 place: $(TDF)/placed.odb
+clock: $(TDF)/clock.odb
+global-route: $(TDF)/global_route.odb
+route: $(TDF)/final.odb
+gds: $(TDF)/final.gds
+views: $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_func.sdc $(VIEWS)/tdf_shift.sdc
+tdf: gds views
 synth-pair: $(PAIR)/synth.v
+pair: $(PAIR)/final.gds
 
 $(TDF)/synth.sig: $(RTL_FILES) flow/common/synth.tcl flow/common/kit.tcl flow/tdf/setup.tcl FORCE
 	@$(signature)
@@ -29,7 +38,16 @@ $(TDF)/synth.sig: $(RTL_FILES) flow/common/synth.tcl flow/common/kit.tcl flow/td
 $(TDF)/floorplan.sig: flow/tdf/floorplan.tcl flow/tdf/eco.tcl flow/tdf/setup.tcl constraints/tdf_func.sdc FORCE
 	@$(signature)
 
-$(TDF)/place.sig: flow/tdf/global_place.tcl flow/tdf/detail_place.tcl FORCE
+$(TDF)/place.sig: flow/tdf/global_place.tcl flow/tdf/scan_stitch.tcl flow/tdf/detail_place.tcl FORCE
+	@$(signature)
+
+$(TDF)/clock.sig: flow/tdf/clock.tcl flow/tdf/backend.tcl flow/common/timing.tcl FORCE
+	@$(signature)
+
+$(TDF)/route.sig: flow/tdf/global_route.tcl flow/tdf/detail_route.tcl FORCE
+	@$(signature)
+
+$(TDF)/views.sig: flow/tdf/views.tcl flow/tdf/abstract.tcl constraints/tdf_func.sdc constraints/tdf_shift.sdc FORCE
 	@$(signature)
 
 $(PAIR)/synth.sig: $(PAIR_RTL_FILES) flow/common/synth.tcl flow/common/kit.tcl flow/tdf_pair/setup.tcl FORCE
@@ -48,12 +66,73 @@ $(TDF)/global_place.odb: $(TDF)/floorplan.odb $(TDF)/place.sig
 $(TDF)/placed.odb: $(TDF)/global_place.odb $(TDF)/place.sig
 	$(OPENROAD) flow/tdf/detail_place.tcl 2>&1 | tee $(TDF)/detail_place.log
 
+$(TDF)/clock.odb: $(TDF)/placed.odb $(TDF)/clock.sig
+	$(OPENROAD) flow/tdf/clock.tcl 2>&1 | tee $(TDF)/clock.log
+
+$(TDF)/global_route.odb: $(TDF)/clock.odb $(TDF)/route.sig
+	$(OPENROAD) flow/tdf/global_route.tcl 2>&1 | tee $(TDF)/global_route.log
+
+$(TDF)/final.odb: $(TDF)/global_route.odb $(TDF)/route.sig
+	$(OPENROAD) flow/tdf/detail_route.tcl 2>&1 | tee $(TDF)/detail_route.log
+
+# stream out with the kit's cell layouts; the banks have no layout in the kit
+$(TDF)/klayout.lyt: $(TDF)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(TDF) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(KIT)/lef/fakeram_256x64.lef
+
+$(TDF)/final.gds: $(TDF)/final.odb $(TDF)/klayout.lyt
+	klayout -zz -rd design_name=tdf -rd in_def=$(TDF)/final.def \
+	  -rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TDF)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TDF)/gds.log
+
+# views for the level above
+$(VIEWS)/tdf.lef: $(TDF)/final.odb $(TDF)/views.sig
+	mkdir -p $(VIEWS)
+	$(OPENROAD) flow/tdf/abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
+
+$(VIEWS)/tdf_func_views.sdc: constraints/tdf_func.sdc
+	mkdir -p $(VIEWS)
+	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $< > $@
+	grep -q 'all_inputs -no_clocks' $@
+
+$(VIEWS)/tdf_%.lib: $(TDF)/final.odb $(VIEWS)/tdf_func_views.sdc $(TDF)/views.sig
+	CORNER=$* $(OPENROAD) flow/tdf/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
+
+$(VIEWS)/tdf_%.sdc: constraints/tdf_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
 check-floorplan: $(TDF)/placed.odb
 	DATABASE=$(TDF)/placed.odb LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TDF)/check_floorplan.log
 
 $(PAIR)/synth.v: $(PAIR)/synth.sig
 	mkdir -p $(PAIR)
 	DESIGN=tdf_pair RTL_FILES="$(PAIR_RTL_FILES)" yosys -q -l $(PAIR)/synth.log -c flow/common/synth.tcl
+
+$(PAIR)/floorplan.sig: flow/tdf_pair/floorplan.tcl flow/tdf_pair/setup.tcl constraints/tdf_pair_func.sdc FORCE
+	@$(signature)
+
+$(PAIR)/route.sig: flow/tdf_pair/route.tcl flow/common/timing.tcl FORCE
+	@$(signature)
+
+$(PAIR)/floorplan.odb: $(PAIR)/synth.v $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(PAIR)/floorplan.sig
+	$(OPENROAD) flow/tdf_pair/floorplan.tcl 2>&1 | tee $(PAIR)/floorplan.log
+
+$(PAIR)/final.odb: $(PAIR)/floorplan.odb $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_FF.lib $(PAIR)/route.sig
+	$(OPENROAD) flow/tdf_pair/route.tcl 2>&1 | tee $(PAIR)/route.log
+
+$(PAIR)/klayout.lyt: $(PAIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(PAIR) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(VIEWS)/tdf.lef
+
+$(PAIR)/final.gds: $(PAIR)/final.odb $(PAIR)/klayout.lyt $(TDF)/final.gds
+	klayout -zz -rd design_name=tdf_pair -rd in_def=$(PAIR)/final.def \
+	  -rd in_files="$(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TDF)/final.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PAIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PAIR)/gds.log
 
 early: $(TDF)/ci_place.odb $(PAIR)/synth.v
 	signoff run signoff/tdf.toml --early $(TDF)/ci_place.odb
@@ -80,6 +159,37 @@ test-check-floorplan: $(PLACED)
 	! DATABASE=$(TDF)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TDF)/check_floorplan_damaged.log
 	grep -q "^FAIL bank/" $(TDF)/check_floorplan_damaged.log
 	grep -q "^FAIL side_pairs" $(TDF)/check_floorplan_damaged.log
+
+# own checks on the routed block; each writes a report under build/tdf/reports
+REPORTS := $(TDF)/reports
+own-checks: check-reset-final check-slvt check-clock-insertion
+
+check-reset: $(TDF)/synth.v
+	bash scripts/reset_four_state.sh $< $(REPORTS)/reset_synth
+
+check-reset-final: $(TDF)/final.odb
+	bash scripts/reset_four_state.sh $(TDF)/final.v $(REPORTS)/reset_final
+
+check-slvt: $(TDF)/final.odb
+	DATABASE=$< REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/slvt_share.tcl
+
+check-clock-insertion: $(TDF)/final.odb
+	DATABASE=$< SPEF_DIR=$(TDF) REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/clock_insertion.tcl
+
+# each own check must fail once on a deliberately bad input
+test-check-reset: $(TDF)/synth.v
+	python3 tests/cases/reset_four_state/break_reset.py $< $(TDF)/reset_broken.v
+	! bash scripts/reset_four_state.sh $(TDF)/reset_broken.v $(REPORTS)/reset_broken
+	grep -Eq '^FAIL +results_tvalid ' $(REPORTS)/reset_broken/reset_four_state.txt
+
+test-check-slvt: $(PLACED)
+	DATABASE=$< DAMAGED=$(TDF)/slvt_damaged.odb $(OPENROAD) tests/cases/slvt_share/to_slvt.tcl
+	! DATABASE=$(TDF)/slvt_damaged.odb REPORT_DIR=$(REPORTS)/slvt_damaged $(OPENROAD) scripts/slvt_share.tcl
+	grep -q '^FAIL slvt_share' $(REPORTS)/slvt_damaged/slvt_share.txt
+
+test-check-clock-insertion: $(PLACED)
+	! DATABASE=$< REPORT_DIR=$(REPORTS)/clock_placed $(OPENROAD) scripts/clock_insertion.tcl
+	grep -q '^FAIL SS insertion' $(REPORTS)/clock_placed/clock_insertion.txt
 
 # landing checks, as CI runs them
 ci:

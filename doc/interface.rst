@@ -7,6 +7,8 @@ AXI4-Stream. A transfer takes place in a ``core_clk`` cycle in which ``tvalid``
 and ``tready`` are both 1. A source holds ``tdata``, ``tlast`` and ``tuser``
 stable while ``tvalid`` is 1 and ``tready`` is 0, and never withdraws ``tvalid``
 before the transfer. ``tready`` never depends combinationally on ``tvalid``.
+On the two output streams ``tlast`` and ``tuser`` read 0 while ``tvalid`` is 0,
+so that no output is unknown after reset.
 
 Ports
 -----

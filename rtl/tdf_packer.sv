@@ -313,8 +313,9 @@ module tdf_packer (
     end
 
     assign writeback_tvalid = filled[0];
-    assign writeback_tuser = entries[0][65];
-    assign writeback_tlast = entries[0][64];
+    // the markers read 0 while no beat is offered, so that they are known from reset
+    assign writeback_tuser = entries[0][65] && filled[0];
+    assign writeback_tlast = entries[0][64] && filled[0];
     assign writeback_tdata = entries[0][63:0];
 
     // reserved records

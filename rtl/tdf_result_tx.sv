@@ -44,15 +44,18 @@ module tdf_result_tx (
     end
 
     // head and skid data
+    logic head_last;
+    logic head_user;
+
     always_ff @(posedge clk) begin
         if (head_free && skid_valid) begin
             results_tdata <= skid_data;
-            results_tlast <= skid_last;
-            results_tuser <= skid_user;
+            head_last <= skid_last;
+            head_user <= skid_user;
         end else if (head_free && push) begin
             results_tdata <= in_data;
-            results_tlast <= in_last;
-            results_tuser <= in_user;
+            head_last <= in_last;
+            head_user <= in_user;
         end
         if (push && skid_valid_next) begin
             skid_data <= in_data;
@@ -60,6 +63,10 @@ module tdf_result_tx (
             skid_user <= in_user;
         end
     end
+
+    // the markers read 0 while no result is offered, so that they are known from reset
+    assign results_tlast = head_last && results_tvalid;
+    assign results_tuser = head_user && results_tvalid;
 
     // advance is low whenever the skid entry is full, so a push always finds room
     overflow: assert property (@(posedge clk) disable iff (rst) !(push && skid_valid && !head_free));

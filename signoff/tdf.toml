@@ -23,6 +23,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis, and the chains are stitched in the layout"
 
+# clock domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_acknowledge", "u_config.config_request", "u_config.reload_phase", "u_config.reload_request", "u_config.status_acknowledge", "u_config.status_request"]
+reason = "request and acknowledge levels of the configuration, reload and status handshakes, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous ring reset pin into its own synchronizer; scan mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset pin into its own synchronizer; scan mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.rst_n_synced"]
+modes = ["func"]
+reason = "the ring reset enters the core domain through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.config_held", "u_config.status_held", "u_config.held_phase"]
+reason = "held configuration, status and reload phase, sampled only after the synchronized request or acknowledge of the same handshake"
+
 # ports that the limits leave open: clocks, resets, scan, and every port in shift
 
 [[timing.port]]

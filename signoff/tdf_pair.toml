@@ -17,9 +17,11 @@ sdc = ["constraints/tdf_pair_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# hardened block: its LEF, GDS and Liberty join here once the block is routed
 [[macro]]
 name = "tdf"
+lef = "build/tdf/views/tdf.lef"
+gds = "build/tdf/final.gds"
+lib = { slow = "build/tdf/views/tdf_SS.lib", typical = "build/tdf/views/tdf_TT.lib", fast = "build/tdf/views/tdf_FF.lib" }
 
 # ports that the limits leave open: clocks, resets, scan, and every port in shift
 

@@ -43,3 +43,18 @@ proc read_timing_views {corner flavours macros} {
     read_liberty $kit_lib_dir/$master.lib
   }
 }
+
+# several corners in one session, for repair at the slow and the fast corner together
+proc read_corner_views {corners flavours macros} {
+  global kit_lib_dir
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_liberty $corner $flavours] {
+      read_liberty -corner $corner $file
+    }
+    foreach master $macros {
+      read_liberty -corner $corner $kit_lib_dir/$master.lib
+    }
+  }
+}

@@ -114,3 +114,16 @@ proc report_stage {stage report_dir {overflow ""} {violations ""}} {
     close $csv
   }
 }
+
+# constraints once the tree is built
+# The port budgets count from the mean arrival at the registers, which the SDC reads
+# only once the tree exists. The test controls are then freed so that hold repair sees
+# the shift paths; their setup is dropped since the shift constraints time them at
+# 200 MHz and no functional path starts at them.
+proc read_built_constraints {file test_controls} {
+  set ::clock_tree_built 1
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $test_controls]
+  set_false_path -setup -from [get_ports $test_controls]
+}

@@ -16,17 +16,6 @@ check_placement -verbose
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
 
-# congestion estimate from a global route that is not kept
-# The router writes its report only when some gcell overflows, so an absent report
-# means none. The figure kept is the number of overflowing gcells.
-set_global_routing_layer_adjustment $signal_layers 0.25
-file delete -force $report_dir/congestion.rpt
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $report_dir/congestion.rpt
-set overflow 0
-if {[file exists $report_dir/congestion.rpt]} {
-  set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/congestion.rpt]]]
-}
-
 estimate_parasitics -placement
 check_constraints $report_dir $asynchronous_inputs
-report_stage detail_place $report_dir $overflow 0
+report_stage detail_place $report_dir

@@ -19,6 +19,8 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
+source flow/tdf/scan_stitch.tcl
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

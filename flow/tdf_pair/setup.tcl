@@ -12,3 +12,42 @@ set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set abc_delay_ps 1000
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# hardened instances
+set block_master tdf
+set block_views build/tdf/views
+set block_gds build/tdf/final.gds
+set block_offset_x 8.64
+set block_offset_y 17.28
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# shared pins at the middle of the north edge
+set shared_ports {ring_rst_n core_rst_n core_clk ring_clk scan_en scan_mode}
+set shared_layers {M5 M7}
+set shared_span 6.0
+set pin_length 0.4
+
+# power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set top_strap_width 1.6
+set top_strap_pitch 10.8
+set bump_pitch 43.2
+
+# placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.4
+set place_dont_use [concat $dont_use {*_ASAP7_75t_SL}]
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set corners {SS FF}
+set hold_margin 10
+set layer_adjustment 0.25
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set netlist_skip_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set test_controls {scan_en scan_mode}

@@ -1,0 +1,6 @@
+source flow/common/kit.tcl
+source flow/tdf/setup.tcl
+source flow/tdf/backend.tcl
+
+read_db $build_dir/final.odb
+write_abstract_lef -bloat_occupied_layers $view_dir/tdf.lef

@@ -1,0 +1,20 @@
+# clock tree and repair
+set corners {SS FF}
+set clock_wire_layer M5
+set bank_clock_pin clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set insertion_target 310
+set insertion_step 20
+set setup_margin 0
+set hold_margin 10
+set test_controls {scan_en scan_mode}
+
+# routing
+set layer_adjustment 0.25
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set netlist_skip_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# hand-off views
+set view_dir build/tdf/views

@@ -1,0 +1,71 @@
+source flow/common/kit.tcl
+source flow/common/timing.tcl
+source flow/tdf_pair/setup.tcl
+set_thread_count 8
+file mkdir $report_dir
+
+read_db $build_dir/floorplan.odb
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [kit_liberty $corner $read_flavours] {
+    read_liberty -corner $corner $file
+  }
+  read_liberty -corner $corner $block_views/${block_master}_$corner.lib
+}
+read_constraints constraints/tdf_pair_func.sdc
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+# port buffers in the margin
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_placement -density $place_density -skip_initial_place
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# clock root
+# The sinks are the instances' clock pins, which the tree reaches from the middle of
+# the north margin.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -dont_use_dummy_load
+detailed_placement
+read_built_constraints constraints/tdf_pair_func.sdc $test_controls
+
+# repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# routing
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_route.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $report_dir/antenna_global_route.txt
+
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -or_seed 42 -verbose 1
+check_antennas -report_file $report_dir/antenna_detail_route.txt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set violations [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/route_drc.rpt]]]
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $netlist_skip_cells $build_dir/final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage final $report_dir "" $violations
