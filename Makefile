@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE ci own-checks check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image clean-tdf
+.PHONY: FORCE ci own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -162,7 +162,25 @@ test-check-floorplan: $(PLACED)
 
 # own checks on the routed block; each writes a report under build/tdf/reports
 REPORTS := $(TDF)/reports
-own-checks: check-reset-final check-slvt check-clock-insertion
+own-checks: check-reset-final check-slvt check-clock-insertion scan-shift
+
+# scan shift through every chain, on a netlist and the chain file of the same run
+SCAN_NETLIST ?= $(TDF)/final.v
+SCAN_CHAINS ?= $(TDF)/scan_chains.txt
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(REPORTS)/scan_shift.txt --work $(REPORTS)/scan_shift
+
+test-scan-shift: $(SCAN_NETLIST)
+	python3 tests/cases/scan/break_chain.py cut $(SCAN_NETLIST) $(SCAN_CHAINS) $(TDF)/scan_cut.v
+	python3 scripts/scan_shift.py $(TDF)/scan_cut.v $(SCAN_CHAINS) $(REPORTS)/scan_shift_cut.txt --work $(REPORTS)/scan_shift_cut; test $$? -eq 1
+	grep -Eq '^ +0 .* FAIL$$' $(REPORTS)/scan_shift_cut.txt
+	python3 tests/cases/scan/break_chain.py swap $(SCAN_CHAINS) $(TDF)/scan_chains_swapped.txt
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(TDF)/scan_chains_swapped.txt $(REPORTS)/scan_shift_swap.txt --work $(REPORTS)/scan_shift_swap; test $$? -eq 1
+	grep -Eq '^ +0 .* FAIL$$' $(REPORTS)/scan_shift_swap.txt
+
+$(TDF)/ci_place.v: $(TDF)/ci_place.odb
+	DATABASE=$< NETLIST=$@ $(OPENROAD) flow/common/write_netlist.tcl
 
 check-reset: $(TDF)/synth.v
 	bash scripts/reset_four_state.sh $< $(REPORTS)/reset_synth

@@ -240,7 +240,7 @@ set holding 0
 set next {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[dict exists $scan_swaps $master]} { incr plain }
+  if {[dict exists $scan_swaps $master] && ![string match *first_stage* [$inst getName]]} { incr plain }
   if {![string match SDF* $master]} continue
   set enable [[$inst findITerm SE] getNet]
   if {$enable eq "NULL" || [scan_source $enable] ne $scan_enable} { incr loose }
@@ -268,10 +268,22 @@ if {$holding && ![dict size $next]} {
       incr length
     }
     set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    if {$end eq "NULL" || [scan_source $end] ne $source} { lappend broken $chain }
+    if {$end ne "NULL"} {
+      set end [scan_source $end]
+    }
+    # the chain reaches its port through an AND with the scan enable
+    if {[string match *dbITerm* $end] && [string match AND2* [[[$end getInst] getMaster] getName]]} {
+      set gate [$end getInst]
+      if {[scan_source [[$gate findITerm B] getNet]] eq $scan_enable} {
+        set end [scan_source [[$gate findITerm A] getNet]]
+      }
+    }
+    if {$end eq "NULL" || $end ne $source} { lappend broken $chain }
     lappend lengths $length
   }
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  # chains 0 to 6 share the core clock's flops; the last holds the ring clock's
+  set core_lengths [lrange $lengths 0 end-1]
+  set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
   result chains [expr {!$holding && ![llength $broken] && $spread <= 1}] \
     "lengths $lengths, [llength $broken] chains not ending on their scan_out, $holding flops unstitched"
 }

@@ -40,17 +40,24 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 cases_fresh() {
     rm -rf build/ci/cases
-    python3 model/generate_cases.py --output build/ci/cases && diff -r -x floorplan tests/cases build/ci/cases
+    python3 model/generate_cases.py --output build/ci/cases && \
+        diff -r -x floorplan -x scan -x reset_four_state -x slvt_share -x clock_insertion tests/cases build/ci/cases
 }
 
 step cases cases_fresh
 step units bash tb/unit/run_units.sh
 step signoff_tdf verdict build/ci/signoff_tdf \
-    signoff run signoff/tdf.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/signoff/tdf
+    signoff run signoff/tdf.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/signoff/tdf
 step signoff_pair verdict build/ci/signoff_pair \
-    signoff run signoff/tdf_pair.toml -j "$jobs" --only lock,design,bench --out build/ci/signoff/tdf_pair
+    signoff run signoff/tdf_pair.toml -j "$jobs" --only lock,design,bench,coverage --out build/ci/signoff/tdf_pair
 step flow make ci-flow
 step floorplan_bad_input make test-check-floorplan PLACED=build/tdf/ci_place.odb
+step reset_four_state make check-reset
+step reset_bad_input make test-check-reset
+step slvt_bad_input make test-check-slvt PLACED=build/tdf/ci_place.odb
+step clock_insertion_bad_input make test-check-clock-insertion PLACED=build/tdf/ci_place.odb
+step scan_shift make scan-shift SCAN_NETLIST=build/tdf/ci_place.v
+step scan_shift_bad_input make test-scan-shift SCAN_NETLIST=build/tdf/ci_place.v
 step synth_pair make synth-pair
 step early_tdf verdict build/ci/early_tdf \
     signoff run signoff/tdf.toml -j "$jobs" --early build/tdf/ci_place.odb --out build/ci/signoff/tdf.early

@@ -11,6 +11,8 @@ set hold_margin 10
 set test_controls {scan_en scan_mode}
 
 # routing
+# detailed routing runs alone at its stage, so it takes all but one core
+set route_threads 14
 set layer_adjustment 0.25
 set route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 source flow/common/timing.tcl
 source flow/tdf/setup.tcl
 source flow/tdf/backend.tcl
-set_thread_count 8
+set_thread_count $route_threads
 
 read_db $build_dir/global_route.odb
 read_corner_views $corners $read_flavours $macro_masters
