@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE ci own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image clean-tdf
+.PHONY: FORCE ci signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -134,6 +134,11 @@ $(PAIR)/final.gds: $(PAIR)/final.odb $(PAIR)/klayout.lyt $(TDF)/final.gds
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PAIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PAIR)/gds.log
 
+# the feed points in signoff/tdf_pair.toml must be those that the pair's grid gives
+check-bumps: $(PAIR)/floorplan.odb
+	DATABASE=$< $(OPENROAD) scripts/bump_sources.tcl | sed -n '/^\[power\]/,$$p' > $(PAIR)/bumps.toml
+	test "$$(grep -c -F -x -f $(PAIR)/bumps.toml signoff/tdf_pair.toml)" -eq 3
+
 early: $(TDF)/ci_place.odb $(PAIR)/synth.v
 	signoff run signoff/tdf.toml --early $(TDF)/ci_place.odb
 	signoff run signoff/tdf_pair.toml --early $(PAIR)/synth.v
@@ -146,7 +151,11 @@ $(TDF)/ci_place.odb: $(TDF)/floorplan.odb $(TDF)/place.sig
 	TIMING_DRIVEN=0 GLOBAL_PLACE_DB=$@ $(OPENROAD) flow/tdf/global_place.tcl 2>&1 | tee $(TDF)/ci_place.log
 
 image: $(TDF)/placed.odb
-	klayout -zz -r scripts/layout_image.py -rd def_file=$(TDF)/placed.def -rd out=runs/tdf_placed.png -rd width=360 -rd height=1400
+	klayout -zz -r scripts/unit_map.py -rd def_file=$(TDF)/placed.def -rd out=runs/tdf_units.png -rd width_px=220 -rd height_px=880
+
+image-routed: $(TDF)/final.odb
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(TDF)/final.def -rd out=runs/tdf_routed.png \
+	  -rd width=300 -rd height=1200 -rd layers="OUTLINE:#d8d8e8,M4:#4080c0,M5:#40a060,M6:#d09030,M7:#c04040"
 
 clean-tdf:
 	rm -rf $(TDF)/synth.v $(TDF)/*.odb $(TDF)/reports
@@ -208,6 +217,18 @@ test-check-slvt: $(PLACED)
 test-check-clock-insertion: $(PLACED)
 	! DATABASE=$< REPORT_DIR=$(REPORTS)/clock_placed $(OPENROAD) scripts/clock_insertion.tcl
 	grep -q '^FAIL SS insertion' $(REPORTS)/clock_placed/clock_insertion.txt
+
+# both levels from a clean checkout to GDS, then sign-off and the own checks;
+# make -k goes on past a failing part
+SIGNOFF_JOBS ?= 8
+
+signoff: signoff-tdf signoff-pair own-checks check-bumps
+
+signoff-tdf: $(TDF)/final.gds $(VIEWS)/tdf_TT.lib
+	signoff run signoff/tdf.toml -j $(SIGNOFF_JOBS) --out build/signoff/tdf
+
+signoff-pair: $(PAIR)/final.gds signoff-tdf
+	signoff run signoff/tdf_pair.toml -j $(SIGNOFF_JOBS) --out build/signoff/tdf_pair
 
 # landing checks, as CI runs them
 ci:

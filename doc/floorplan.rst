@@ -9,10 +9,10 @@ result and writeback streams at the south. The floorplan is built by the flow sc
 from the synthesized netlist. Every object is found by query, so that the scripts
 follow the RTL as it changes.
 
-.. figure:: ../runs/tdf_placed.png
+.. figure:: ../runs/tdf_units.png
    :width: 20%
 
-   Placed cells (blue) and the bank keep-outs (red) of run place-2, north at the top.
+   Registers of run-3 by unit and the banks (grey), north at the top.
 
 Outline
 -------
@@ -141,6 +141,32 @@ given a cut pitch of 0.34 by 0.08 um, because the default cut spacing is below t
 M7. The static drop must stay within 0.8 % of the supply at the typical corner, with
 3 mW for each bank. The drop has not been analysed yet.
 
+Scan chains
+-----------
+
+Synthesis maps every flop to a plain flop, and the floorplan stage swaps each for its
+scan twin (SDFH), with SE on ``scan_en``. The first stages of the nine synchronizers
+stay plain flops, so that their output reaches nothing but the second stage. After
+global placement the chains are stitched by location.
+
+.. table:: Scan chains
+
+   =======  ==========  ======  ===============================================
+   Chain    Clock       Flops   Route
+   =======  ==========  ======  ===============================================
+   0 to 6   core_clk    1,880   a vertical strip each, north up its west half
+                        or      and south down its east half, in bands of
+                        1,881   1.08 um
+   7        ring_clk    289     the configuration and ring flops
+   =======  ==========  ======  ===============================================
+
+``scan_in[i]`` feeds the first flop of chain i, each flop's QN feeds the next SI,
+and the last QN leaves through an AND with ``scan_en``, so that ``scan_out`` reads 0
+outside shift. The chains invert at every flop, since the scan flop has only QN.
+The chain order is written to ``build/tdf/scan_chains.txt``, which the scan shift
+simulation (``make scan-shift``) reads to shift a random pattern through every
+chain of the netlist and to compare every flop's state in the last 32 cycles.
+
 Clocking
 --------
 
@@ -149,8 +175,53 @@ resets. Until the clock tree is built, timing uses ideal clocks, and the port bu
 count from the clock edge, which ``at_mean_arrival`` turns into the mean arrival at
 the registers once the tree exists. The tree is planned for a mean insertion delay
 near 310 ps at the slow corner, every flop between 270 and 350 ps and a skew within
-80 ps. The banks' clock pins will be hung on the register tree after it is built,
-because the tree builder otherwise gives them a tree of their own that runs early.
+80 ps.
+
+The banks' clock pins are taken off the clock net before the tree is built and hung
+on it afterwards, because the tree builder otherwise gives them a tree of their own
+that runs early. Each bank gets a copy of the leaf buffer nearest its clock pin,
+driven from the same net, so that it is clocked with that leaf's flops. The tree is
+estimated with M5's resistance, the layer on which it is mostly routed, in place of
+the platform's 51 ohm/um. A chain of buffers at the root would raise the mean
+insertion delay to its target if the tree came out faster than planned.
+
+After the tree the constraints are read again, so that the port budgets count from
+the mean arrival, and timing is repaired at SS and FF together. The flow frees
+``scan_en`` and ``scan_mode`` for this repair, so that hold is repaired on the shift
+paths too, and drops their setup paths, which the shift constraints time at 200 MHz.
+Repair may use SLVT cells.
+
+Pair level
+----------
+
+``tdf_pair`` places ``u_west`` and ``u_east`` side by side, so that the east pins of
+``u_west`` meet the west pins of ``u_east`` and the chain and ring pass between them
+by abutment. A margin of standard-cell rows surrounds the two instances and holds the
+port buffers and the clock root.
+
+.. table:: Pair outline
+
+   ===================  ===============================================================
+   Item                 Value
+   ===================  ===============================================================
+   die                  193.536 x 386.64 um
+   u_west origin        (8.64, 17.28) um
+   u_east origin        (96.768, 17.28) um
+   side margins         8.64 um west and east
+   end margins          17.28 um north and south
+   ===================  ===============================================================
+
+The margins are multiples of 8.64 um, the least common multiple of the row height,
+the site width and every layer's track pitch, so the instances' pins lie on the
+tracks of the pair. Each port of an instance has its pin on the die edge in line with
+the instance pin and on the same layer, so a port buffer sits in the margin between
+the two. The shared inputs (clocks, resets, ``scan_en``, ``scan_mode``) sit at the
+middle of the north edge. The grid repeats the block's rails and M5 to M7 straps in
+the margins and adds M8 and M9 straps, 1.6 um wide at a pitch of 10.8 um, over both
+instances, joined to their M7 supply pins. The feed points for the drop analysis are
+bumps on a 43.2 um grid, VDD and VSS alternating, each feeding the M9 straps of its
+net under a 16 um pad. ``scripts/bump_sources.tcl`` writes them for the sign-off
+configuration from the pair's database.
 
 Checks
 ------

@@ -30,4 +30,4 @@ The block-column register of the cost receiver feeds the vector lookup that load
 ``s0_vector`` in one cycle, and ``prefetch_tvalid`` reaches the writer's row counter
 through its handshake. These are the candidates for the RTL. Hold at ideal clocks says
 nothing yet about the banks' 50 ps hold need. The floorplan check passed on the placed
-database, with the scan chains not yet stitched. The layout is in ``tdf_placed.png``.
+database, with the scan chains not yet stitched. The picture of this run was replaced by the register map of run-3.

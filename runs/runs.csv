@@ -6,3 +6,8 @@ place-1,detail_place,-71.4,-6859.3,11.9,0,0,12013.2,24a7292-dirty
 place-2,global_place,-30.0,-226.7,12.2,,,12144.3,4973ae6-dirty
 place-2,detail_place,-30.8,-222.6,11.9,0,0,12144.3,4973ae6-dirty
 ci-1,global_place_untimed,-286.6,-37038.3,12.2,,,12427.1,ad40fb6-dirty
+run-3,global_place,-37.0,-134.0,12.2,,,12208.9,52e325d-dirty
+run-3,detail_place,-37.8,-132.7,12.2,,,12208.9,52e325d-dirty
+run-3,clock,-188.0,-6782.2,-37.6,,,13877.9,52e325d-dirty
+run-3,global_route,-153.7,-652.3,8.3,0,,14014.3,52e325d-dirty
+run-3,detail_route_stopped,,,,0,12728,,52e325d-dirty

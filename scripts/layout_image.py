@@ -21,11 +21,13 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# cell outlines, blockages and the top straps only
+# cell outlines and blockages, or the layers given as NAME:COLOUR pairs
 shown = {"OUTLINE": "#4060c0", "PLACEMENT_BLK": "#e04040"}
-layers = view.begin_layers()
-while not layers.at_end():
-    properties = layers.current().dup()
+if "layers" in globals() and layers:
+    shown = dict(item.split(":") for item in layers.split(","))
+entry = view.begin_layers()
+while not entry.at_end():
+    properties = entry.current().dup()
     name = properties.source_name or properties.name or properties.source
     key = next((key for key in shown if key in name), None)
     properties.visible = key is not None
@@ -33,8 +35,8 @@ while not layers.at_end():
         properties.fill_color = int(shown[key][1:], 16)
         properties.frame_color = int(shown[key][1:], 16)
         properties.dither_pattern = 0
-    view.set_layer_properties(layers, properties)
-    layers.next()
+    view.set_layer_properties(entry, properties)
+    entry.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -23,6 +23,11 @@ lef = "build/tdf/views/tdf.lef"
 gds = "build/tdf/final.gds"
 lib = { slow = "build/tdf/views/tdf_SS.lib", typical = "build/tdf/views/tdf_TT.lib", fast = "build/tdf/views/tdf_FF.lib" }
 
+# bump feed points, written by scripts/bump_sources.tcl from the pair floorplan
+[power]
+sources.VDD = [["M9", 27.880, 42.120], ["M9", 38.680, 42.120], ["M9", 114.280, 42.120], ["M9", 125.080, 42.120], ["M9", 71.080, 85.320], ["M9", 81.880, 85.320], ["M9", 157.480, 85.320], ["M9", 168.280, 85.320], ["M9", 27.880, 128.520], ["M9", 38.680, 128.520], ["M9", 114.280, 128.520], ["M9", 125.080, 128.520], ["M9", 71.080, 171.720], ["M9", 81.880, 171.720], ["M9", 157.480, 171.720], ["M9", 168.280, 171.720], ["M9", 27.880, 214.920], ["M9", 38.680, 214.920], ["M9", 114.280, 214.920], ["M9", 125.080, 214.920], ["M9", 71.080, 258.120], ["M9", 81.880, 258.120], ["M9", 157.480, 258.120], ["M9", 168.280, 258.120], ["M9", 27.880, 301.320], ["M9", 38.680, 301.320], ["M9", 114.280, 301.320], ["M9", 125.080, 301.320], ["M9", 71.080, 344.520], ["M9", 81.880, 344.520], ["M9", 157.480, 344.520], ["M9", 168.280, 344.520]]
+sources.VSS = [["M9", 67.880, 42.120], ["M9", 78.680, 42.120], ["M9", 154.280, 42.120], ["M9", 165.080, 42.120], ["M9", 24.680, 85.320], ["M9", 35.480, 85.320], ["M9", 111.080, 85.320], ["M9", 121.880, 85.320], ["M9", 67.880, 128.520], ["M9", 78.680, 128.520], ["M9", 154.280, 128.520], ["M9", 165.080, 128.520], ["M9", 24.680, 171.720], ["M9", 35.480, 171.720], ["M9", 111.080, 171.720], ["M9", 121.880, 171.720], ["M9", 67.880, 214.920], ["M9", 78.680, 214.920], ["M9", 154.280, 214.920], ["M9", 165.080, 214.920], ["M9", 24.680, 258.120], ["M9", 35.480, 258.120], ["M9", 111.080, 258.120], ["M9", 121.880, 258.120], ["M9", 67.880, 301.320], ["M9", 78.680, 301.320], ["M9", 154.280, 301.320], ["M9", 165.080, 301.320], ["M9", 24.680, 344.520], ["M9", 35.480, 344.520], ["M9", 111.080, 344.520], ["M9", 121.880, 344.520]]
+
 # ports that the limits leave open: clocks, resets, scan, and every port in shift
 
 [[timing.port]]

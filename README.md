@@ -11,38 +11,62 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![placed tdf](runs/tdf_placed.png)
+![registers of the placed tdf by unit, run-3](runs/tdf_units.png)
+
+The picture shows the registers of the placed `tdf` (run-3), north at the top,
+coloured by unit, with the six banks in grey on the east edge: fusion and
+estimation at the north, the motion-vector store in the middle, interpolation and
+the Kalman update below it, and the packer at the south.
 
 Status
 ------
 
-**Not signed off.** The design is at the trial-netlist stage: the RTL, model,
-testbenches, constraints and the flow through placement are in place, and the
-clock tree, routing, GDS, hand-off views and a whole `signoff run` are still to
-come. Figures below come from commit d7144b9 and the runs named, unless a row
-says otherwise.
+**Not signed off.** The first pass through the whole flow is under way and not
+finished: no routed database, GDS or whole `signoff run` exists yet. Figures come
+from commit c4caeff (flow) and the runs named; the routing and pair figures from
+run-3 (`runs/run-3.rst`).
 
 Closed:
 - RTL of every unit, bit-exact against the reference model on all ten cases.
-- `signoff run signoff/tdf.toml --only lock,design,bench,mutants`: PASS
-  (bench 10 runs; mutants 29 of 30 and 20 of 20 caught).
-- `signoff run signoff/tdf_pair.toml --only lock,design,bench`: PASS (2 runs).
-- `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair`:
-  PARTIAL with every judged check passed (lock, placement, sdc, constrained,
-  exceptions).
-- CI (`make ci`, 10 steps, about 14 minutes on 8 threads): 10 passed.
-- Placement of `tdf` at SS within the -50 ps bound of this stage (run place-2).
+- `signoff run signoff/tdf.toml --only lock,design,bench,mutants,coverage`: PASS
+  (bench 10 runs; mutants 29 of 30 and 20 of 20 caught; coverage 99.6 % of lines
+  and 99.1 % of branches).
+- `signoff run signoff/tdf_pair.toml --only lock,design,bench,coverage`: PASS.
+- `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair`: PARTIAL
+  with every judged check passed.
+- Scan: eight chains stitched by placement (seven of 1,880 or 1,881 core-clock flops,
+  one of 289 ring-clock flops); the scan shift simulation passes through every chain
+  of the untimed placement in CI.
+- Own checks written and seen to fail on a bad input: scan shift, four-state reset
+  simulation (passes on the synthesized netlist), SLVT share, insertion delay and
+  skew, floorplan and pins.
+- CI (`make ci`, 16 steps): 16 passed on commit c4caeff.
+- The flow through clock tree, global route and detailed route, GDS, abstract LEF,
+  Liberty per corner and SPEF is written; the pair flow is written and ran through
+  placement, clock root and routing on views of the block taken at global route.
 
-Open (each is listed in `signoff/pending` once a whole run exists):
-- clock tree, timing repair, routing, GDS, LEF, Liberty views, SPEF; the hardened
-  `tdf_pair`;
-- scan chain stitching (scan flops are swapped in, chains are not yet stitched);
-- coverage, gate-level simulation, equivalence, crossings, timing, power, IR drop,
-  DRC and LVS by `signoff`;
-- the project's own scripts for scan shift, the four-state reset simulation, flat
-  timing of the pair, Liberty against flat timing, SLVT share, insertion delay and
-  skew, and pin matching (the floorplan check covers pin sides and offsets now).
-- one mutant survives: bit 13 of the 16-bit overrun counter, which no short run
+Open (the own checks' rows are in `signoff/pending`):
+- Detailed routing of `tdf` in run-3 left 16,366 violations after its first iteration
+  (52 minutes on 14 threads) and did not finish in this pass, so there is no final
+  database, GDS, SPEF or routed Liberty view, and no whole `signoff run` of either
+  level.
+- Clock tree: mean insertion 592 ps at SS against 270 to 350 ps, flops spread over
+  282 to 654 ps against 80 ps of skew (run-3); hold repair on the scan links then
+  added 14,140 buffers and still missed by 38.7 ps. The diagnosis and the fixes
+  planned for the next pass are in `runs/run-3.rst`.
+- `scan_in[7]` is timed against the core clock in the functional SDC although chain 7
+  holds ring-clock flops (-153.7 ps at global route).
+- `tdf_pair` port budgets: with no register of its own, the pair's budgets count from
+  the clock edge at its pins, so the block's insertion delay falls into every port
+  path (outputs -468 ps, inputs short of hold by up to 383 ps on views taken at global
+  route). The detailed route of the pair kept 240 violations.
+- Own checks not yet written: flat timing of the pair and the Liberty views against
+  flat timing (in progress, not landed).
+- RTL freeze is not declared: the clock-tree fix may merge the 248 column clock gates
+  of the chain capture, and the fifth entry of the writeback buffer is never written
+  (coverage finds lines 311 and 312 of `tdf_packer.sv` unreached; the reservation
+  rule stops entry while the buffer holds four beats).
+- One mutant survives: bit 13 of the 16-bit overrun counter, which no short run
   reaches.
 
 
@@ -53,17 +77,19 @@ Targets
 |---|---|---|---|
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | placed WNS -30.8 ps, no repair, ideal clocks | place-2 |
+| core clock | 1.0 GHz at SS | WNS -153.7 ps at global route (flow timing) | run-3 |
 | cells | planned 100,000 | 86,745 synthesized | synthesis of commit d7144b9 |
-| outline | 4:1, 54% start | 88.1 x 352.1 um, 54.6% | place-2 |
-| ring clock, scan shift | 100 MHz, 200 MHz | not yet timed | open |
+| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.6% | place-2 |
+| ring clock, scan shift | 100 MHz, 200 MHz | not yet timed by sign-off | open |
 | setup and hold uncertainty | 30 ps (ring 300 ps), 8 ps | in the SDC | constraints |
 | port budgets | 350 to 550 ps, ring 4 ns | in the SDC | constraints |
-| SLVT share | at most 25% | 0% (no repair yet) | place-2 |
-| insertion delay, skew | 270 to 350 ps, 80 ps | no tree yet | open |
+| SLVT share | at most 25% | 0.11% at the trial clock stage | trial of run-3 |
+| insertion delay, skew | 270 to 350 ps, 80 ps | 592 ps mean, 282 to 654 ps | run-3 clock stage |
 | static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | not measured | open |
-| Liberty against flat timing | 10 ps | no views yet | open |
-| east pins against west pins | same offset and layer | held by the floorplan check | place-2 |
+| Liberty against flat timing | 10 ps | no routed views yet | open |
+| east pins against west pins | same offset and layer | held by the floorplan check | run-3, CI |
+| scan chains | 8, chain 7 on the ring clock | 7 x 1,880/1,881 and 289 flops | run-3 |
+| outputs known after reset | no control output unknown | met on the synthesized netlist | CI |
 
 
 Layout of the repository
@@ -87,7 +113,7 @@ Tools
 The project needs the installed EDA tools of its machine: Yosys with
 `read_slang`, OpenROAD, Verilator, KLayout and Python 3, the ASAP7 platform of
 the OpenROAD flow scripts under `$FLOW_HOME`, and the `signoff` command, which
-is the project's sign-off. Nothing of the kit is copied into the repository.
+is the project's sign-off, and Icarus Verilog for the own simulations. Nothing of the kit is copied into the repository.
 
 Running
 -------
@@ -96,6 +122,10 @@ Running
 |---|---|
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make synth`, `make place` | synthesis and placement of `tdf` in `build/tdf/` |
+| `make clock`, `make route`, `make gds`, `make views` | the tree, routing, GDS and hand-off views of `tdf` |
+| `make pair` | the floorplan, routing and GDS of `tdf_pair` on the views of `tdf` |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each and the own checks (not in CI) |
+| `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` |
 | `make synth-pair` | synthesis of `tdf_pair` |
 | `make early` | `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair` |
 | `python3 model/test_model.py` | the model's tests |
