@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE ci signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE ci check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -171,7 +171,25 @@ test-check-floorplan: $(PLACED)
 
 # own checks on the routed block; each writes a report under build/tdf/reports
 REPORTS := $(TDF)/reports
-own-checks: check-reset-final check-slvt check-clock-insertion scan-shift
+own-checks: check-reset-final check-slvt check-clock-insertion scan-shift check-liberty check-flat-pair
+
+# flat timing of the pair, and the block's Liberty views against its flat timing
+check-flat-pair: $(PAIR)/final.odb $(TDF)/final.odb
+	REPORT_DIR=$(PAIR)/reports sta -no_init -exit scripts/flat_timing_pair.tcl
+
+check-liberty: $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_func_views.sdc
+	REPORT_DIR=$(REPORTS) sta -no_init -exit scripts/liberty_vs_flat.tcl
+
+test-check-flat-pair: $(PAIR)/final.odb $(TDF)/final.odb
+	python3 tests/cases/flat_timing_pair/slow_abutment.py $(PAIR) $(PAIR)/slow_abutment
+	! REPORT_DIR=$(PAIR)/reports/flat_slow_abutment PAIR_DIR=$(PAIR)/slow_abutment MODES=func CORNERS=SS sta -no_init -exit scripts/flat_timing_pair.tcl
+	grep -q '^FAIL func SS crossing setup' $(PAIR)/reports/flat_slow_abutment/flat_timing_pair.txt
+
+# the edited arc must be the one that fails, since other arcs may fail on good views too
+test-check-liberty: $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_func_views.sdc
+	python3 tests/cases/liberty_vs_flat/shift_arc.py $(VIEWS) $(VIEWS)/shifted SS
+	! REPORT_DIR=$(REPORTS)/liberty_shifted VIEW_DIR=$(VIEWS)/shifted CORNERS=SS sta -no_init -exit scripts/liberty_vs_flat.tcl
+	grep -Eq '^  costs_tvalid +setup +core_clk +rise +rise .* over$$' $(REPORTS)/liberty_shifted/liberty_vs_flat.txt
 
 # scan shift through every chain, on a netlist and the chain file of the same run
 SCAN_NETLIST ?= $(TDF)/final.v

@@ -127,3 +127,31 @@ proc read_built_constraints {file test_controls} {
   unset_case_analysis [get_ports $test_controls]
   set_false_path -setup -from [get_ports $test_controls]
 }
+
+# detailed route, fill, the final database and netlist, then slack from the
+# extracted layout
+# Write the database and the DEF before extraction, which drops the router's patches.
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+proc route_and_finish {build_dir report_dir corners iterations} {
+  global kit_dir kit_fill_cells kit_empty_cells
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $iterations \
+    -or_seed 42 -verbose 1
+  check_antennas -report_file $report_dir/antenna_detail_route.txt
+
+  filler_placement $kit_fill_cells
+  global_connect
+  check_placement -verbose
+
+  set violations [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/route_drc.rpt]]]
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog -remove_cells $kit_empty_cells $build_dir/final.v
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+  report_stage final $report_dir "" $violations
+}
