@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE ci check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE ci early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -100,6 +100,15 @@ $(VIEWS)/tdf_func_views.sdc: constraints/tdf_func.sdc
 $(VIEWS)/tdf_%.lib: $(TDF)/final.odb $(VIEWS)/tdf_func_views.sdc $(TDF)/views.sig
 	CORNER=$* $(OPENROAD) flow/tdf/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
 
+# placement views of the block, for the early check of the level above in CI
+early-views: $(TDF)/ci_place.odb $(VIEWS)/tdf_func_views.sdc
+	rm -f $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib
+	DATABASE=$< $(OPENROAD) flow/tdf/abstract.tcl > $(VIEWS)/abstract_early.log 2>&1
+	for corner in SS TT FF; do \
+	  CORNER=$$corner DATABASE=$< $(OPENROAD) flow/tdf/views.tcl > $(VIEWS)/liberty_early_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(VIEWS)/tdf.lef && test -s $(VIEWS)/tdf_SS.lib && test -s $(VIEWS)/tdf_TT.lib && test -s $(VIEWS)/tdf_FF.lib
+
 $(VIEWS)/tdf_%.sdc: constraints/tdf_%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -139,7 +148,7 @@ check-bumps: $(PAIR)/floorplan.odb
 	DATABASE=$< $(OPENROAD) scripts/bump_sources.tcl | sed -n '/^\[power\]/,$$p' > $(PAIR)/bumps.toml
 	test "$$(grep -c -F -x -f $(PAIR)/bumps.toml signoff/tdf_pair.toml)" -eq 3
 
-early: $(TDF)/ci_place.odb $(PAIR)/synth.v
+early: $(TDF)/ci_place.odb $(PAIR)/synth.v early-views
 	signoff run signoff/tdf.toml --early $(TDF)/ci_place.odb
 	signoff run signoff/tdf_pair.toml --early $(PAIR)/synth.v
 

@@ -101,4 +101,7 @@ stopped at its buffer limit with ``u_east/costs_tdata[147]`` at -383 ps::
 
 The pair's only registers lie inside the instances, which the budgets at this level
 do not count, so every port path carries the block's insertion delay. Detailed
-routing of the pair held at 240 to 259 violations from its tenth iteration on.
+routing of the pair held at 240 to 259 violations from its tenth iteration, fell to
+79 by the 28th and stayed there, while each iteration grew to 14 minutes at 13.5 GB.
+The run was stopped in the 33rd of 64 iterations, before the router wrote its
+violation report, so where the 79 lie was not seen.

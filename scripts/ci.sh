@@ -59,6 +59,7 @@ step clock_insertion_bad_input make test-check-clock-insertion PLACED=build/tdf/
 step scan_shift make scan-shift SCAN_NETLIST=build/tdf/ci_place.v
 step scan_shift_bad_input make test-scan-shift SCAN_NETLIST=build/tdf/ci_place.v
 step synth_pair make synth-pair
+step early_views make early-views
 step early_tdf verdict build/ci/early_tdf \
     signoff run signoff/tdf.toml -j "$jobs" --early build/tdf/ci_place.odb --out build/ci/signoff/tdf.early
 step early_pair verdict build/ci/early_pair \

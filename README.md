@@ -32,22 +32,26 @@ Closed:
   (bench 10 runs; mutants 29 of 30 and 20 of 20 caught; coverage 99.6 % of lines
   and 99.1 % of branches).
 - `signoff run signoff/tdf_pair.toml --only lock,design,bench,coverage`: PASS.
-- `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair`: PARTIAL
-  with every judged check passed.
+- `signoff run --early` on the placed `tdf`, and on the synthesized `tdf_pair` with
+  views of the block written from that placement: PARTIAL with every judged check
+  passed.
 - Scan: eight chains stitched by placement (seven of 1,880 or 1,881 core-clock flops,
   one of 289 ring-clock flops); the scan shift simulation passes through every chain
   of the untimed placement in CI.
 - Own checks written and seen to fail on a bad input: scan shift, four-state reset
   simulation (passes on the synthesized netlist), SLVT share, insertion delay and
-  skew, floorplan and pins.
-- CI (`make ci`, 16 steps): 16 passed on commit c4caeff.
+  skew, floorplan and pins, flat timing of the pair, Liberty against flat timing.
+- CI (`make ci`, 17 steps, about 25 minutes on 8 threads): 17 passed on the commit that adds the early views of the block.
 - The flow through clock tree, global route and detailed route, GDS, abstract LEF,
-  Liberty per corner and SPEF is written; the pair flow is written and ran through
-  placement, clock root and routing on views of the block taken at global route.
+  Liberty per corner and SPEF is written; the GDS and extraction steps have not run
+  on a routed database yet, and the view steps ran only on the global-route database; the pair flow is written and ran through
+  placement, clock root, global route and 33 iterations of detailed routing on views
+  of the block taken at global route.
 
 Open (the own checks' rows are in `signoff/pending`):
-- Detailed routing of `tdf` in run-3 left 16,366 violations after its first iteration
-  (52 minutes on 14 threads) and did not finish in this pass, so there is no final
+- Detailed routing of `tdf` in run-3 left 23,350 violations after its first iteration
+  (52 minutes on 14 threads, mostly on M2), and its second iteration had reached 60 %
+  with 12,728 when it was stopped; it did not finish in this pass, so there is no final
   database, GDS, SPEF or routed Liberty view, and no whole `signoff run` of either
   level.
 - Clock tree: mean insertion 592 ps at SS against 270 to 350 ps, flops spread over
@@ -59,9 +63,13 @@ Open (the own checks' rows are in `signoff/pending`):
 - `tdf_pair` port budgets: with no register of its own, the pair's budgets count from
   the clock edge at its pins, so the block's insertion delay falls into every port
   path (outputs -468 ps, inputs short of hold by up to 383 ps on views taken at global
-  route). The detailed route of the pair kept 240 violations.
-- Own checks not yet written: flat timing of the pair and the Liberty views against
-  flat timing (in progress, not landed).
+  route). Detailed routing of the pair held at 79 violations from its 28th iteration
+  and was stopped in its 33rd, so the pair has no final database either.
+- Flat timing of the pair and the Liberty views against flat timing: the scripts are
+  written and fail on a bad input, but have run only on unrouted development data.
+  There the clock-to-output arcs that `write_timing_model` gives lay 12 to 57 ps off
+  flat timing (no derates, one table for late and early, the SDC load counted
+  twice), while setup and hold arcs matched.
 - RTL freeze is not declared: the clock-tree fix may merge the 248 column clock gates
   of the chain capture, and the fifth entry of the writeback buffer is never written
   (coverage finds lines 311 and 312 of `tdf_packer.sv` unreached; the reservation
@@ -128,6 +136,7 @@ Running
 | `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` |
 | `make synth-pair` | synthesis of `tdf_pair` |
 | `make early` | `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair` |
+| `make early-views` | LEF and Liberty views of `tdf` from its CI placement, for the pair's early run |
 | `python3 model/test_model.py` | the model's tests |
 | `bash tb/unit/run_units.sh` | the unit benches |
 
