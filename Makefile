@@ -25,7 +25,7 @@ global-place: $(TDF)/global_place.odb
 place: $(TDF)/placed.odb
 clock: $(TDF)/clock.odb
 global-route: $(TDF)/global_route.odb
-route: $(TDF)/final.odb
+route: $(TDF)/route/final.odb
 gds: $(TDF)/final.gds
 views: $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_func.sdc $(VIEWS)/tdf_shift.sdc
 tdf: gds views
@@ -75,14 +75,15 @@ $(TDF)/clock.odb: $(TDF)/placed.odb $(TDF)/clock.sig
 $(TDF)/global_route.odb: $(TDF)/clock.odb $(TDF)/route.sig
 	$(OPENROAD) flow/tdf/global_route.tcl 2>&1 | tee $(TDF)/global_route.log
 
-$(TDF)/final.odb: $(TDF)/global_route.odb $(TDF)/route.sig
+$(TDF)/route/final.odb: $(TDF)/global_route.odb $(TDF)/route.sig
+	mkdir -p $(TDF)/route
 	$(OPENROAD) flow/tdf/detail_route.tcl 2>&1 | tee $(TDF)/detail_route.log
 
-# ECO on the routed block, into $(TDF)/eco; not yet part of the hand-off
-eco: $(TDF)/eco/final.odb
+# ECO on the routed block; its result is the block's final database and hand-off
+eco: $(TDF)/final.odb
 
-$(TDF)/eco/final.odb: $(TDF)/final.odb $(TDF)/eco.sig
-	mkdir -p $(REPORTS)/eco
+$(TDF)/final.odb: $(TDF)/route/final.odb $(TDF)/eco.sig
+	mkdir -p $(REPORTS)
 	$(OPENROAD) flow/tdf/routed_eco.tcl 2>&1 | tee $(TDF)/routed_eco.log
 
 # stream out with the kit's cell layouts; the banks have no layout in the kit
@@ -259,14 +260,16 @@ test-check-clock-insertion: $(PLACED)
 # both levels from a clean checkout to GDS, then sign-off and the own checks;
 # make -k goes on past a failing part
 SIGNOFF_JOBS ?= 8
+# a deciding run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
 
 signoff: signoff-tdf signoff-pair own-checks check-bumps
 
 signoff-tdf: $(TDF)/final.gds $(VIEWS)/tdf_TT.lib
-	signoff run signoff/tdf.toml -j $(SIGNOFF_JOBS) --out build/signoff/tdf
+	signoff run signoff/tdf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tdf
 
 signoff-pair: $(PAIR)/final.gds signoff-tdf
-	signoff run signoff/tdf_pair.toml -j $(SIGNOFF_JOBS) --out build/signoff/tdf_pair
+	signoff run signoff/tdf_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tdf_pair
 
 # landing checks, as CI runs them
 ci:

@@ -29,6 +29,15 @@ if {[llength $black_boxes]} {
 setattr -unset init
 hierarchy -check -top $design
 
+# Register arrays are mapped to flops word by word ahead of synthesis, so that each
+# flop keeps the array's name and index (entries[2][17]). Left to synth, the
+# memory passes merged the writeback buffer's words into wider ones and renamed
+# their bits (entries[0][197]), and the comparison with the RTL lost them.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 synth -top $design -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 

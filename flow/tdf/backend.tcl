@@ -29,13 +29,19 @@ set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
 
 # routed ECO
-# Run-4's routed tree spread its flops over 256 to 329 ps at SS, and one root buffer
-# adds about 9.5 ps there, so two buffers centre it in the window of 270 to 350 ps.
+# One root buffer added about 9.5 ps at SS to run-4's routed tree; the ECO measures
+# each one and stops before the latest flop leaves the window.
+set insertion_window {270 350}
 set eco_corners {SS TT FF}
-set eco_root_buffers 2
+set eco_root_buffers_max 4
+set eco_root_step 10.0
+set eco_window_guard 3.0
+set eco_early_buffer BUFx2_ASAP7_75t_SL
+set eco_early_rounds 3
 set eco_leaf_sinks 16
 set eco_leaf_buffer BUFx12_ASAP7_75t_SL
-set eco_threads 6
+# the ECO runs alone at its stage, as detailed routing does
+set eco_threads $route_threads
 
 # hand-off views
 set view_dir build/tdf/views

@@ -10,4 +10,4 @@ read_built_constraints constraints/tdf_func.sdc $test_controls
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-route_and_finish $build_dir $report_dir $corners $route_iterations
+route_and_finish $build_dir/route $report_dir $corners $route_iterations route

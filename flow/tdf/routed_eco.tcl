@@ -4,7 +4,7 @@ source flow/tdf/setup.tcl
 source flow/tdf/backend.tcl
 set_thread_count $eco_threads
 
-read_db $build_dir/routed.odb
+read_db $build_dir/route/routed.odb
 read_corner_views $eco_corners $read_flavours $macro_masters
 read_built_constraints constraints/tdf_func.sdc $test_controls
 source $kit_dir/setRC.tcl
@@ -14,7 +14,7 @@ unset_dont_use *_ASAP7_75t_SL
 unset_dont_use $hold_buffers
 
 foreach corner $eco_corners {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/route/final.spef
 }
 
 set block [ord::get_db_block]
@@ -41,15 +41,50 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # root delay
-# The routed tree came out faster than the clock stage's estimate, so buffers at the
-# root move every flop later by the same amount, into the insertion window.
+# The routed tree comes out faster than the clock stage's estimate (run-4: flops
+# from 256 to 329 ps at SS, against a window of 270 to 350), so buffers at the root
+# move every flop later by the same amount. A buffer goes in while the earliest
+# flop lies below the window and the latest stays inside it by the guard after one
+# more step; the step is measured on each buffer.
 set port_box [[$block findBTerm core_clk] getBBox]
 set root_location [list [expr {[$port_box xCenter] / double($unit)}] [expr {[$port_box yMin] / double($unit) - 2.0}]]
+lassign $insertion_window window_low window_high
 lassign [insertion_figures core_clk SS] mean earliest latest
 puts [format "core clock insertion before the ECO: mean %.1f ps, %.1f to %.1f ps" $mean $earliest $latest]
-for {set stage 0} {$stage < $eco_root_buffers} {incr stage} {
+set step $eco_root_step
+set stage 0
+while {$stage < $eco_root_buffers_max && $earliest < $window_low + $eco_window_guard
+       && $latest + $step <= $window_high - $eco_window_guard} {
   insert_buffer -net core_clk -buffer_cell $clock_root_buffer -location $root_location \
     -buffer_name clkroot_eco_$stage -net_name clknet_root_eco_$stage
+  set before_mean $mean
+  lassign [insertion_figures core_clk SS] mean earliest latest
+  set step [expr {$mean - $before_mean}]
+  puts [format "root buffer %d: mean %.1f ps, %.1f to %.1f ps, step %.1f ps" $stage $mean $earliest $latest $step]
+  incr stage
+}
+
+# early flops
+# Root buffers move the whole spread, so flops still below the window get a delay
+# buffer of their own on their leaf net.
+for {set round 0} {$round < $eco_early_rounds} {incr round} {
+  set early {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[dict get $corners SS] * 1e12 < $window_low + $eco_window_guard} {
+      set name [get_full_name $pin]
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+  }
+  if {![dict size $early]} break
+  set count 0
+  dict for {net pins} $early {
+    insert_buffer -net $net -load_pins $pins -buffer_cell $eco_early_buffer \
+      -buffer_name clkdelay_eco_${round}_$count -net_name clknet_delay_eco_${round}_$count
+    incr count
+  }
+  lassign [insertion_figures core_clk SS] mean earliest latest
+  puts [format "early round %d: %d flops on %d leaf nets delayed, mean %.1f ps, %.1f to %.1f ps" \
+    $round [llength [concat {*}[dict values $early]]] $count $mean $earliest $latest]
 }
 detailed_placement
 
@@ -71,6 +106,9 @@ foreach {master pin} $tie_cells {
   repair_tie_fanout -separation 1.0 $master/$pin
 }
 detailed_placement
+
+# port budgets count from the new mean arrival
+read_built_constraints constraints/tdf_func.sdc $test_controls
 
 # slew, setup and hold on the extracted layout, at every corner
 repair_design
@@ -105,8 +143,23 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets rerouted"
+puts "ECO: [dict size $touched] nets changed"
 global_route -end_incremental
 global_connect
 
-route_and_finish $build_dir/eco $report_dir/eco $eco_corners $route_iterations
+# The first ECO's detailed route, with only the changed nets unrouted, stopped in
+# its second pass on a pin of an untouched flop next to a moved cell (DRT-1231).
+# Every signal wire is therefore removed and routed again on the guides that the
+# incremental global route keeps, which costs about one full detailed route.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "ECO: $unrouted nets unrouted for detailed routing"
+
+route_and_finish $build_dir $report_dir $eco_corners $route_iterations final
