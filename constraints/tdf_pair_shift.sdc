@@ -70,11 +70,3 @@ set_input_delay {*}$ring_outside -max 2000 [get_ports {w_scan_in[7] e_scan_in[7]
 set_input_delay {*}$ring_outside -min 0 [get_ports {w_scan_in[7] e_scan_in[7]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {w_scan_out[7] e_scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {w_scan_out[7] e_scan_out[7]}]
-
-# clock domain crossings
-# No chain crosses between the two clocks, so every path between them ends on a
-# D pin that the scan multiplexer ignores while scan_en is 1, or on a synchronizer's
-# first stage, which only the second stage's ignored D pin reads. Their hold side is
-# not timed in this mode.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -492,8 +492,10 @@ the west instance's east pins by abutment.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 54a8b42. Its synthesis gives 87,952 cells and
+The RTL is frozen at commit 54a8b42. Its synthesis gave 87,952 cells and
 11,246 um2 of standard cells, and the outline at a starting utilization of 54 % is a
 die of 88.128 x 352.08 um (31,028 um2), 4:1, with the six banks in one column on the
-east edge (floorplan: 54.9 % effective utilization). A later change to the RTL needs
+east edge (floorplan: 54.9 % effective utilization). Synthesis that maps register
+arrays to flops word by word (run-5, same RTL) gives 86,684 cells and 11,124 um2,
+54.5 % at the floorplan, in the same outline. A later change to the RTL needs
 a reason from a report, a review or a failing test, and is listed with it here.

@@ -203,11 +203,46 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "unparsed parasitic annotation report: [string range $annotation 0 200]"
 }
 line "  parasitics: $unannotated drivers without, $partial drivers partly without"
+# The chain and ring nets join the instances by abutment, so the pair's SPEF has no
+# wire for them and their drivers read as partly unannotated. A driver counts as
+# abutted when every unannotated load lies in the other instance, and there must be
+# exactly one for each east chain and ring input.
 if {$partial} {
   set listed [captured {report_parasitic_annotation -report_unannotated}]
-  line "FAIL $mode $corner parasitics: $partial drivers partly without parasitics"
-  foreach text [lrange [split [string trim $listed] "\n"] 0 20] {
-    line "    $text"
+  set drivers {}
+  set part ""
+  set driver ""
+  set driver_indent ""
+  foreach text [split $listed "\n"] {
+    if {[regexp {partially unannotated drivers} $text]} { set part partial; continue }
+    if {[regexp {unannotated drivers} $text]} { set part full; continue }
+    if {$part ne "partial" || ![regexp {^( +)(\S+)$} $text -> indent pin]} continue
+    if {$driver_indent eq ""} { set driver_indent [string length $indent] }
+    if {[string length $indent] == $driver_indent} {
+      set driver $pin
+      dict set drivers $driver {}
+    } elseif {[dict exists $drivers $driver]} {
+      dict lappend drivers $driver $pin
+    }
+  }
+  set abutted 0
+  set others {}
+  dict for {driver loads} $drivers {
+    set side [lindex [split $driver /] 0]
+    set far [expr {$side eq "u_west" ? "u_east" : "u_west"}]
+    set joined [expr {$side in $instances && [llength $loads] > 0}]
+    foreach load $loads {
+      if {[lindex [split $load /] 0] ne $far} { set joined 0 }
+    }
+    if {$joined} { incr abutted } else { lappend others $driver }
+  }
+  set east_inputs [llength [get_pins -quiet {u_east/mv_in_* u_east/ring_in_*}]]
+  line "  parasitics: $abutted drivers joined by abutment without a wire, $east_inputs east chain and ring inputs"
+  if {[dict size $drivers] != $partial || [llength $others] || $abutted != $east_inputs} {
+    line "FAIL $mode $corner parasitics: $partial drivers partly without parasitics, [llength $others] of them not across the abutment"
+    foreach text [lrange [split [string trim $listed] "\n"] 0 20] {
+      line "    $text"
+    }
   }
 }
 

@@ -1,5 +1,7 @@
 include = "signoff/tdf_pair.limits.toml"
 design = "design.json"
+# the pair's own level holds the two instances; port buffers and the clock root come from the layout
+cells = 2
 
 [files]
 synth = "build/tdf_pair/synth.v"
@@ -85,3 +87,17 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# crossings at the instance pins
+# The instances' views carry no register, so signoff sees their pins as the far end.
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin enters both instances, where each has its own reset synchronizer; tdf's own sign-off checks those"
+
+[[crossing]]
+scheme = "other"
+from = ["u_west.scan_out", "u_east.scan_out"]
+reason = "the instances' views are written in functional mode, where the scan outputs read 0, so they carry no arc from a clock; shift through the pair is timed flat"
+

@@ -38,6 +38,10 @@ set eco_root_step 10.0
 set eco_window_guard 3.0
 set eco_early_buffer BUFx2_ASAP7_75t_SL
 set eco_early_rounds 3
+# Rerouting every net after the first ECO's repair moved setup by up to 26 ps and
+# hold by up to 13 ps, so its repair keeps margins for the new wiring.
+set eco_setup_margin 10
+set eco_hold_margin 10
 set eco_leaf_sinks 16
 set eco_leaf_buffer BUFx12_ASAP7_75t_SL
 # the ECO runs alone at its stage, as detailed routing does

@@ -57,6 +57,7 @@ while {$stage < $eco_root_buffers_max && $earliest < $window_low + $eco_window_g
        && $latest + $step <= $window_high - $eco_window_guard} {
   insert_buffer -net core_clk -buffer_cell $clock_root_buffer -location $root_location \
     -buffer_name clkroot_eco_$stage -net_name clknet_root_eco_$stage
+  set_dont_touch [get_cells clkroot_eco_$stage*]
   set before_mean $mean
   lassign [insertion_figures core_clk SS] mean earliest latest
   set step [expr {$mean - $before_mean}]
@@ -80,6 +81,7 @@ for {set round 0} {$round < $eco_early_rounds} {incr round} {
   dict for {net pins} $early {
     insert_buffer -net $net -load_pins $pins -buffer_cell $eco_early_buffer \
       -buffer_name clkdelay_eco_${round}_$count -net_name clknet_delay_eco_${round}_$count
+    set_dont_touch [get_cells clkdelay_eco_${round}_$count*]
     incr count
   }
   lassign [insertion_figures core_clk SS] mean earliest latest
@@ -112,8 +114,8 @@ read_built_constraints constraints/tdf_func.sdc $test_controls
 
 # slew, setup and hold on the extracted layout, at every corner
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization 80
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
 detailed_placement
 check_placement -verbose
 
@@ -145,6 +147,14 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets changed"
 global_route -end_incremental
+
+# global_connect skips dont_touch cells, which left the root and delay buffers
+# without supply connections
+foreach inst [$block getInsts] {
+  if {[string match clkroot_eco_* [$inst getName]] || [string match clkdelay_eco_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # The first ECO's detailed route, with only the changed nets unrouted, stopped in

@@ -19,6 +19,12 @@ set_dont_use $place_dont_use
 
 # port buffers in the margin
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports skips inputs under case analysis, which left scan_mode driving both
+# instances over the whole pair (slew 0.328 ns at SS)
+foreach port $test_controls {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 global_placement -density $place_density -skip_initial_place
 detailed_placement
 estimate_parasitics -placement

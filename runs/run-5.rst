@@ -1,0 +1,94 @@
+run-5: register names kept, routed ECO as the final stage
+==========================================================
+
+Flow rebuilt from synthesis at commit 18ea45a (built from its working tree, so the
+stage rows say ``-dirty``), with two changes against run-4: synthesis maps register
+arrays to flops word by word, and the routed ECO writes the final database that the
+GDS, the views and sign-off read. The clock, placement and routing settings are
+those of run-4. Figures come from the flow's own timing (OpenSTA, 5 % OCV) unless a
+sign-off run is named.
+
+Synthesis
+---------
+
+Run-4's sign-off failed its rtl check on 180 registers::
+
+   FAIL  rtl   180 of 13543 registers' next states differ from the RTL: u_packer.entries[1][0] ...
+
+Yosys had merged the writeback buffer's four 66-bit words into wider memory words
+and named the flops by bit of the merged word (``entries[0][197]``), so entries 1 to
+3 had no partner in the RTL. ``flow/common/synth.tcl`` now runs ``proc``,
+``memory_collect`` and ``memory_map`` ahead of ``synth``, and the flops keep names
+such as ``entries[2][17]``. The same RTL now gives 86,684 cells and 11,124 um2
+(87,952 and 11,246 before), 54.5 % at the floorplan.
+
+.. table:: run-5 by stage
+
+   ==============  ========  ==========  ==========  ==============  ============
+   Stage           WNS (ps)  TNS (ps)    hold (ps)   area (um2)      overflow
+   ==============  ========  ==========  ==========  ==============  ============
+   global place    -24.1     -97.1       +12.2       12,115
+   detail place    -22.2     -129.4      +11.8       12,115
+   clock           -4.8      -23.0       +2.4        13,520
+   global route    -0.8      -0.8        +5.4        13,573          0 gcells
+   route           +13.8     0.0         -6.3        24,799 (fill)   0 DRC
+   ==============  ========  ==========  ==========  ==============  ============
+
+The clock stage split the 275 gates into 2,663 and inserted 2,872 hold buffers.
+Detailed routing took 46 minutes on 14 threads (16,639, 1,562, 649, 3 and 0
+violations, peak 31.5 GB).
+
+First ECO
+---------
+
+The routed tree again came out below the window (SS, the ECO's own figures from the
+route stage's SPEF)::
+
+   core clock insertion before the ECO: mean 294.7 ps, 240.4 to 331.8 ps
+   root buffer 0: mean 305.8 ps, 251.5 to 343.0 ps, step 11.1 ps
+   early round 0: 15 flops on 11 leaf nets delayed, mean 305.8 ps, 273.1 to 343.0 ps
+
+It then inserted 16 tie cells, 28 slew buffers and 269 hold buffers, found no setup
+miss, and routed every signal net again on the kept guides: 16,634, 1,612, 828, 23,
+9, 9 and 0 violations in 44 minutes (peak 36.5 GB). Routing all nets again avoided
+the DRT-1231 stop of run-4's ECO, at the cost of one full detailed route. The final
+report read::
+
+   stage final: wns -12.2 ps, tns -23.6 ps, hold -7.5 ps
+
+The insertion check on the result found the root buffer gone::
+
+   SS      13097    259.7    295.2    333.5     73.8   -18.6..36.6
+   FAIL SS insertion: 382 of 13097 flops outside 270 to 350 ps
+
+``repair_design`` or ``repair_timing`` had removed ``clkroot_eco_0`` as a plain
+buffer, while the leaf delay buffers stayed, so their flops' capture moved only
+relative to the others. The setup miss (``u_cost_rx.block_column[1]`` to
+``s0_vector[12]``, capture clock 256.6 ps at SS) and the hold miss (a scan input in
+``u_mv_chain``, -7.5 ps at FF behind an HB4 buffer) both come from the new wiring
+that the repair had not seen.
+
+Second ECO
+----------
+
+The root and delay buffers are now ``dont_touch`` once inserted, and the ECO's
+repair keeps 10 ps of setup margin and 10 ps of hold margin for the new wiring
+(``eco_setup_margin``, ``eco_hold_margin``). It inserted 1,642 hold buffers at that
+margin.
+
+Its repair at 10 ps of setup margin met setup with one VT swap and one cloned
+gate (worst 10.4 ps), and detailed routing of every net took 58 minutes on 14 threads
+(16,331, 1,485, 712, 5 and 0 violations, peak 34.9 GB), slower than the first ECO's
+because sign-off runs shared the machine. The flow's final report::
+
+   stage final: wns 5.7 ps, tns 0.0 ps, worst hold -0.6 ps
+
+The worst setup path is now ``writeback_tready`` into the writeback buffer (5.7 ps).
+Routing every net again moved setup by up to 26 ps and hold by up to 13 ps in the
+first ECO, so the margins of 10 ps cover most of it but not all.
+
+A make call during the first ECO's checks found the clock stage's settings file
+changed (only the ECO's settings had been added) and rebuilt the clock stage before
+it was stopped. That stage repeated run-5's figures exactly (wns -4.8 ps, tns -23.0 ps,
+hold +2.4 ps, 2,872 hold buffers, 8 threads), and the stages' signatures were then
+renewed by hand without rebuilding.

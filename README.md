@@ -11,52 +11,44 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-4: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-5: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the routed `tdf` of run-4, north at the top, with M3 to M7: the
-M5 to M7 supply straps, the signal wires of the logic column, and the M7 wires that
-cross the bank column on the east edge. `runs/tdf_units.png` shows the placed
-registers by unit.
+The picture shows the routed `tdf` of run-5 after its ECO, north at the top, with M3
+to M7: the M5 to M7 supply straps, the signal wires of the logic column, and the M7
+wires that cross the bank column on the east edge. `runs/tdf_units.png` shows the
+placed registers by unit.
 
 Status
 ------
 
 **Not signed off.** The RTL is frozen at 54a8b42 (see the specification, section RTL
-freeze). Figures come from run-4 (`runs/run-4.rst`), built from the flow of commits
-e312257 to 6176cea, and its sign-off run on the routed block.
+freeze). Figures come from run-5 (`runs/run-5.rst`), built from the flow of commit
+18ea45a and its second ECO (the ECO settings of this README's commit), and from its
+sign-off runs.
 
 Closed:
 - RTL of every unit, bit-exact against the reference model on all ten cases; the
   writeback buffer is four beats, the most that its reservation lets it hold.
-- `tdf` through scan stitching, clock tree, global and detailed route (0 violations
-  in 40 minutes), fill, extraction, GDS, abstract LEF, Liberty at SS, TT and FF (each
-  in its own session, without the clock driving cell and output loads), netlist and
-  SPEF.
-- Whole `signoff run signoff/tdf.toml` on the routed block: equiv, lvs, drc, ir,
-  gatesim, bench, coverage, mutants, crossings, corners, placement, routing, power,
-  constrained, sdc and the other checks pass; its misses are listed below.
-- Clock tree: the 275 clock gates are cloned by location into about 2,300, each
-  driving its flops directly, with an SLVT tree above them. Routed skew 72.4 ps at SS,
-  65.0 at TT and 62.9 at FF, against 80 ps.
-- Own checks on the routed block: scan shift through every chain, four-state reset,
-  SLVT share (2.81 %) pass.
-- `tdf_pair` routed to 0 violations on views of the routed block.
-- CI (`make ci`, 17 steps): passed last on e76bb95; it was not run again on this
-  pass's commits before landing.
+- `tdf` through scan stitching, clock tree, global and detailed route (0 violations),
+  a routed ECO (root buffer, leaf sizes, tie cells, slew, setup and hold repair,
+  every net routed again, 0 violations), fill, extraction, GDS, abstract LEF,
+  Liberty at SS, TT and FF (each in its own session, without the clock driving cell
+  and output loads), netlist and SPEF. `make eco` writes the final database.
+- Synthesis keeps the names of register arrays, and the rtl check of sign-off
+  passes (run-5, first ECO).
+- Own checks on the final block: scan shift through every chain, four-state reset,
+  SLVT share (3.15 %) pass; skew 74.0, 69.3 and 69.5 ps at SS, TT and FF.
+- `tdf_pair` routed to 0 violations with a GDS on views of the final block.
+- CI (`make ci`, 17 steps): passed on 18ea45a in a clean clone.
 
 Open (each in `signoff/pending`):
-- Sign-off of `tdf` failed on slew (127 pins behind one tie cell and weak drivers),
-  setup (-5.5 ps, 3 endpoints), functional hold (-11.9 ps at FF, 16 endpoints),
-  clock slew (81 ps at TT on one leaf), shift hold between the clocks (now untimed in
-  the shift SDC, not yet rerun), the rtl check (memory-mapped writeback entries
-  without their names) and the missing `--record` row.
-- Insertion delay: mean 296.5 ps at SS, flops 256.1 to 328.5 ps, 46 below 270 ps.
-- The ECO that adds root delay, tie cells, leaf sizes and slew, setup and hold
-  repair (`make eco`) stopped in detailed routing with DRT-1231 and is not part of
-  the hand-off.
-- `tdf_pair`: no GDS or sign-off run; its port budgets count from the clock edge at
-  its pins (setup -237.7 ps, hold -243.5 ps in the pair flow's report). Flat timing
-  of the pair and the Liberty check have not run on routed data.
+- Sign-off of `tdf` after the ECO: see `signoff/pending` and `runs/run-5.rst` for
+  the figures of the deciding run.
+- Insertion delay: flops 260.8 to 334.8 ps at SS, 305 of 13,097 below 270 ps; the
+  routed root came out about 10 ps faster than the ECO's estimate.
+- `tdf_pair`: port budgets and abutted nets are open as `tool:` rows, with flat
+  timing of the pair standing in; its gate-level runs, IR drop in the north margin
+  and the scan outputs' constraints are open.
 - One mutant survives: bit 13 of the 16-bit overrun counter.
 
 Targets
@@ -66,19 +58,18 @@ Targets
 |---|---|---|---|
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | setup -5.5 ps (3 endpoints), sign-off | run-4 |
-| hold | 8 ps uncertainty | -11.9 ps at FF (16 endpoints), sign-off | run-4 |
-| cells | planned 100,000 | 87,946 synthesized | run-4 |
-| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.9% | run-4 |
-| ring clock, scan shift | 100 MHz, 200 MHz | ring met; shift hold open between the clocks | run-4 sign-off |
-| SLVT share | at most 25% | 2.81% | run-4 routed |
-| insertion delay, skew | 270 to 350 ps, 80 ps | 256.1 to 328.5 ps; 72.4 / 65.0 / 62.9 ps | run-4 routed |
-| static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | `tdf` passes sign-off; pair not run | run-4 |
-| DRC, LVS | no class beyond a stock block's | pass | run-4 sign-off |
-| Liberty against flat timing | 10 ps | not run on routed views | open |
+| core clock | 1.0 GHz at SS | setup +5.7 ps, flow report after the ECO | run-5 |
+| hold | 8 ps uncertainty | -0.6 ps, flow report after the ECO | run-5 |
+| cells | planned 100,000 | 86,684 synthesized | run-5 |
+| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.5% | run-5 |
+| SLVT share | at most 25% | 3.15% | run-5 final |
+| insertion delay, skew | 270 to 350 ps, 80 ps | 260.8 to 334.8 ps; 74.0 / 69.3 / 69.5 ps | run-5 final |
+| static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | `tdf` passes; pair VSS 4.0% | run-5 sign-off |
+| DRC, LVS | no class beyond a stock block's | `tdf` passes | run-5 sign-off |
+| Liberty against flat timing | 10 ps | see `runs/run-5.rst` | run-5 |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-4 routed |
-| outputs known after reset | no control output unknown | met on the routed netlist | run-4 routed |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-5 final |
+| outputs known after reset | no control output unknown | met on the final netlist | run-5 final |
 
 
 Layout of the repository
@@ -111,10 +102,10 @@ Running
 |---|---|
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make synth`, `make place` | synthesis and placement of `tdf` in `build/tdf/` |
-| `make clock`, `make route`, `make gds`, `make views` | the tree, routing, GDS and hand-off views of `tdf` |
-| `make eco` | the ECO on the routed `tdf`, into `build/tdf/eco/` |
+| `make clock`, `make route`, `make gds`, `make views` | the tree, routing (into `build/tdf/route/`), GDS and hand-off views of `tdf` |
+| `make eco` | the ECO on the routed `tdf`, which writes its final database, netlist and SPEF |
 | `make pair` | the floorplan, routing and GDS of `tdf_pair` on the views of `tdf` |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each and the own checks (not in CI) |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each and the own checks (not in CI); `SIGNOFF_RECORD=--record` records the figures |
 | `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` |
 | `make synth-pair` | synthesis of `tdf_pair` |
 | `make early` | `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair` |
