@@ -57,18 +57,18 @@ insertion delay is held at SS, the corner of the 1.0 GHz target, and only measur
 TT and FF. The clock tree is built inside the block, and the level above drives the
 clock pin only.
 
-.. table:: Core clock insertion delay of the routed block (run-4, before its ECO)
+.. table:: Core clock insertion delay of the final block (run-5, after its ECO)
 
    ======  =======  ===============  =======
    Corner  Mean ps  Flops, ps        Skew ps
    ======  =======  ===============  =======
-   SS      296.5    256.1 to 328.5   72.4
-   TT      231.5    195.3 to 260.3   65.0
-   FF      197.9    163.4 to 226.3   62.9
+   SS      295.6    260.8 to 334.8   74.0
+   TT      236.3    204.6 to 274.0   69.3
+   FF      205.2    173.6 to 243.0   69.5
    ======  =======  ===============  =======
 
-At SS, 46 flops lie below the window of 270 to 350 ps. An ECO that adds two root
-buffers is written and has not yet completed.
+At SS, 305 flops lie below the window of 270 to 350 ps. The ECO's root buffer came
+out about 10 ps faster once routed than its estimate, so the window is not yet met.
 
 Port timing
 -----------

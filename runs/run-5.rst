@@ -92,3 +92,88 @@ changed (only the ECO's settings had been added) and rebuilt the clock stage bef
 it was stopped. That stage repeated run-5's figures exactly (wns -4.8 ps, tns -23.0 ps,
 hold +2.4 ps, 2,872 hold buffers, 8 threads), and the stages' signatures were then
 renewed by hand without rebuilding.
+
+The ECO's ``global_connect`` skipped the 12 dont_touch buffers (ODB-0383), so they had
+no supply connection in the database. The ECO script now clears dont_touch on them
+before ``global_connect``. The run-5 database was mended with the same commands in a
+session of its own (read, clear, ``global_connect``, write the database, DEF and
+netlist), which changes no shape, and its GDS was streamed before the mend.
+
+Own checks on the final block
+-----------------------------
+
+``scripts/clock_insertion.tcl`` on the final database with its SPEF::
+
+   corner  flops   min_ps  mean_ps   max_ps  skew_ps   port_offset_ps
+   SS      13097    260.8    295.6    334.8     74.0   -18.4..36.7
+   TT      13097    204.6    236.3    274.0     69.3   -18.2..31.9
+   FF      13097    173.6    205.2    243.0     69.5   -19.3..28.4
+   FAIL SS insertion: 305 of 13097 flops outside 270 to 350 ps
+
+The root buffer is in place (``clkroot_eco_0``, then a wire buffer that repair added),
+but the routed mean is 295.6 ps where the ECO's session read 305.8 ps. Its estimate
+had no parasitics for the new nets and treated the port net's old SPEF as still
+annotated, so the step of 11.1 ps did not hold once routed. A better next step is to
+route the root net before measuring, or to size the root step from run-5's result
+(about +15 ps more).
+
+.. table:: Own checks, run-5 final database
+
+   ==================  ======  ==================================================
+   Check               Result  Figure
+   ==================  ======  ==================================================
+   scan shift          pass    every chain, on final.v and this run's chain file
+   four-state reset    pass    every control output known after reset, final.v
+   SLVT share          pass    3.15 % of cells, limit 25 %
+   insertion, skew     fail    305 flops below 270 ps at SS; skew met at SS, TT, FF
+   ==================  ======  ==================================================
+
+Sign-off of the final block
+---------------------------
+
+``signoff run signoff/tdf.toml -j 6 --record`` on the final database. A run on the
+first ECO's database had passed the rtl check (the register names now match) and
+failed setup (-12.2 ps), hold (-7.5 ps at FF), slew (30 pins) and clock slew (117 ps
+at TT); it was recorded and then replaced by this one. Lines of the deciding run::
+
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 464 s
+   PASS  crossings    7 of 7 items passed, 540 s
+   OPEN  electrical   slew/func/SS: 16 pins over; worst ...g_column[0].u_gate.u_cell_clone_3/ENA 0.334 ns (at most 0.32)
+   OPEN  slack        hold/func/FF: -0.000625 ns, 2 of 29855 endpoints
+                      hold/shift/SS: -0.015206 ns, core_rst_n to u_core_reset.u_sync.first_stage$_DFF_P_/D
+   PASS  slack        every setup item, func and shift, SS, TT and FF
+
+Every setup item passes. The remaining hold miss in shift mode is the reset input
+into its synchronizer, which only shift mode times, and the ECO repairs hold in
+functional mode only.
+
+Pair
+----
+
+``make pair`` on the views of the final block routed the pair to 0 violations and
+merged its GDS. ``signoff run signoff/tdf_pair.toml -j 4 --record``, after the
+configuration and flow fixes of this run (planned cells, crossing entries for the
+resets and scan outputs, buffered test controls, no clock-to-clock exceptions in the
+shift SDC), passes size, electrical, crossings and exceptions, which failed on the
+first try. Its open items:
+
+- slack: output setup -195.2 ps and input hold -217.8 ps at SS, every one at a port.
+  The sign-off SDC's reference, the mean clock arrival at the registers, finds no
+  register at this level, since the registers lie inside the instances' Liberty
+  views, so each budget carries an instance's whole insertion delay. This is listed
+  as a ``tool:`` row, and flat timing of the pair stands in.
+- parasitics: the 42 chain and ring nets join the instances by abutment and have no
+  wire at this level, which the check takes as unrouted (``tool:`` row). The flat
+  timing script now checks that exactly these drivers lack a top-level wire.
+- constrained: the views are written in functional mode, where the scan outputs
+  read 0, so the 16 scan outputs have no arc.
+- gatesim: the pair's gate-level runs take each instance from the RTL, and the
+  writeback overflow assertion fires at 1 ns in the runs that start every register
+  at 1.
+- ir: VSS drops 4.0 % at the clock root in the north margin (limit 1.2 %).
+
+Flat timing of the pair on the first ECO's views read setup -38.0 ps at SS on
+``writeback_tready`` into both writeback buffers and hold -7.5 ps at FF on the block's
+own scan inputs; the abutted chain and ring crossed with 209 ps of hold at SS and
+105 ps at FF, and shift passed.
