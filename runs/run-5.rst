@@ -144,7 +144,12 @@ at TT); it was recorded and then replaced by this one. Lines of the deciding run
                       hold/shift/SS: -0.015206 ns, core_rst_n to u_core_reset.u_sync.first_stage$_DFF_P_/D
    PASS  slack        every setup item, func and shift, SS, TT and FF
 
-Every setup item passes. The remaining hold miss in shift mode is the reset input
+   OPEN  clocks       slew/func/TT: 122.59 ps (at most 60), u_prior_store.a_data[45]$_DFF_P_/CLK; 19 of 13391 pins over
+
+Every setup item passes. The clock slew sits on register-tree leaf
+``clkbuf_leaf_20_core_clk_regs``, 24 flops, which the ECO had already upsized from
+BUFx8 to BUFx12: run-4 read 81 ps on the same kind of leaf with BUFx8, so the wire of
+a cluster up to 50 um wide sets the slew, and the tree needs smaller clusters. The remaining hold miss in shift mode is the reset input
 into its synchronizer, which only shift mode times, and the ECO repairs hold in
 functional mode only.
 

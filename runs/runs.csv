@@ -16,3 +16,10 @@ run-4,detail_place,-29.9,-107.8,12.0,,,12228.4,e76bb95-dirty
 run-4,clock,-2.2,-16.1,3.9,,,13483.8,e76bb95-dirty
 run-4,global_route,-0.4,-0.4,5.9,0,,13509.4,e76bb95-dirty
 run-4,final,-5.5,-10.9,-11.9,,0,24798.6,e76bb95-dirty
+run-5,global_place,-24.1,-97.1,12.2,,,12114.8,18ea45a-dirty
+run-5,detail_place,-22.2,-129.4,11.8,,,12114.8,18ea45a-dirty
+run-5,clock,-4.8,-23.0,2.4,,,13519.5,18ea45a-dirty
+run-5,global_route,-0.8,-0.8,5.4,0,,13572.6,18ea45a-dirty
+run-5,route,13.8,0.0,-6.3,,0,24798.6,18ea45a-dirty
+run-5,eco_first,-12.2,-23.6,-7.5,,0,24798.6,18ea45a-dirty
+run-5,eco_final,5.7,0.0,-0.6,,0,24798.6,2be6350-dirty
