@@ -146,6 +146,10 @@ at TT); it was recorded and then replaced by this one. Lines of the deciding run
 
    OPEN  clocks       slew/func/TT: 122.59 ps (at most 60), u_prior_store.a_data[45]$_DFF_P_/CLK; 19 of 13391 pins over
 
+The run ended ``SIGNOFF OPEN tdf (not signed off): 25 passed; open: slack, clocks,
+electrical``, with gatesim, rtl, drc, ir and mutants among the passes, and recorded its
+figures in ``runs/signoff.csv``.
+
 Every setup item passes. The clock slew sits on register-tree leaf
 ``clkbuf_leaf_20_core_clk_regs``, 24 flops, which the ECO had already upsized from
 BUFx8 to BUFx12: run-4 read 81 ps on the same kind of leaf with BUFx8, so the wire of
@@ -161,7 +165,8 @@ merged its GDS. ``signoff run signoff/tdf_pair.toml -j 4 --record``, after the
 configuration and flow fixes of this run (planned cells, crossing entries for the
 resets and scan outputs, buffered test controls, no clock-to-clock exceptions in the
 shift SDC), passes size, electrical, crossings and exceptions, which failed on the
-first try. Its open items:
+first try, and lvs, power and coverage. Its drc had not ended at landing, so the run
+has no verdict or record row yet. Its open items so far:
 
 - slack: output setup -195.2 ps and input hold -217.8 ps at SS, every one at a port.
   The sign-off SDC's reference, the mean clock arrival at the registers, finds no
@@ -182,3 +187,6 @@ Flat timing of the pair on the first ECO's views read setup -38.0 ps at SS on
 ``writeback_tready`` into both writeback buffers and hold -7.5 ps at FF on the block's
 own scan inputs; the abutted chain and ring crossed with 209 ps of hold at SS and
 105 ps at FF, and shift passed.
+
+Flat timing of the pair and the Liberty check were queued behind the pair's sign-off
+run and did not run on the final views before landing.

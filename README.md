@@ -35,20 +35,25 @@ Closed:
   Liberty at SS, TT and FF (each in its own session, without the clock driving cell
   and output loads), netlist and SPEF. `make eco` writes the final database.
 - Synthesis keeps the names of register arrays, and the rtl check of sign-off
-  passes (run-5, first ECO).
+  passes, as do equiv, lvs, drc, ir, gatesim, mutants and crossings (run-5 final).
 - Own checks on the final block: scan shift through every chain, four-state reset,
   SLVT share (3.15 %) pass; skew 74.0, 69.3 and 69.5 ps at SS, TT and FF.
 - `tdf_pair` routed to 0 violations with a GDS on views of the final block.
 - CI (`make ci`, 17 steps): passed on 18ea45a in a clean clone.
 
 Open (each in `signoff/pending`):
-- Sign-off of `tdf` after the ECO: see `signoff/pending` and `runs/run-5.rst` for
-  the figures of the deciding run.
+- Sign-off of `tdf` after the ECO ended SIGNOFF OPEN (25 passed, setup met, recorded
+  in `runs/signoff.csv`): hold -0.6 ps at FF on 2 scan inputs, shift hold -15.2 ps
+  from `core_rst_n` into its synchronizer, 16 slew pins on clock-gate enables
+  (0.334 ns against 0.32) and a clock slew of 122.6 ps at TT on one 24-flop leaf.
 - Insertion delay: flops 260.8 to 334.8 ps at SS, 305 of 13,097 below 270 ps; the
   routed root came out about 10 ps faster than the ECO's estimate.
 - `tdf_pair`: port budgets and abutted nets are open as `tool:` rows, with flat
   timing of the pair standing in; its gate-level runs, IR drop in the north margin
-  and the scan outputs' constraints are open.
+  and the scan outputs' constraints are open. Its sign-off run on the final views had
+  not ended at landing (drc still running), and flat timing of the pair and the
+  Liberty check have not run on the final views.
+- CI has not run again on the commits after 18ea45a.
 - One mutant survives: bit 13 of the 16-bit overrun counter.
 
 Targets
@@ -58,8 +63,8 @@ Targets
 |---|---|---|---|
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | setup +5.7 ps, flow report after the ECO | run-5 |
-| hold | 8 ps uncertainty | -0.6 ps, flow report after the ECO | run-5 |
+| core clock | 1.0 GHz at SS | setup +7.4 ps, sign-off | run-5 final |
+| hold | 8 ps uncertainty | -0.6 ps at FF (2 endpoints); shift -15.2 ps (reset input), sign-off | run-5 final |
 | cells | planned 100,000 | 86,684 synthesized | run-5 |
 | outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.5% | run-5 |
 | SLVT share | at most 25% | 3.15% | run-5 final |
