@@ -499,3 +499,14 @@ east edge (floorplan: 54.9 % effective utilization). Synthesis that maps registe
 arrays to flops word by word (run-5, same RTL) gives 86,684 cells and 11,124 um2,
 54.5 % at the floorplan, in the same outline. A later change to the RTL needs
 a reason from a report, a review or a failing test, and is listed with it here.
+
+Changes after the freeze:
+
+- The overflow assertions of ``tdf_packer`` and ``tdf_result_tx`` start once reset
+  has acted (``reset_seen``, a simulation-only flag with an initial value of 0).
+  Reason: the pair's gate-level runs in run-5's sign-off, which simulate each
+  instance from its RTL, failed in the runs that start every register at 1, where
+  the writeback overflow assertion fired at 1 ns, before the synchronized reset had
+  reached the packer. Synthesis ignores the assertions and drops the unread flag,
+  but ABC's mapping follows the order of the elaborated source, so the same flow now
+  gives 86,542 cells and 11,136 um2 (run-6) in place of 86,684 and 11,124 um2.

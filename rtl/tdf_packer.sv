@@ -345,6 +345,13 @@ module tdf_packer (
         end
     end
 
-    overflow: assert property (@(posedge clk) disable iff (rst) !(push && filled_after_pop[DEPTH-1]));
+    // The check starts once reset has acted: before that the state is whatever the
+    // registers started with (the sign-off's gate-level runs start them all at 1).
+    // The initial value holds in simulation only, and synthesis, which ignores
+    // assertions, drops the unread flop.
+    bit reset_seen = 1'b0;
+    always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+
+    overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push && filled_after_pop[DEPTH-1]));
 
 endmodule

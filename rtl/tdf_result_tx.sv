@@ -69,6 +69,13 @@ module tdf_result_tx (
     assign results_tuser = head_user && results_tvalid;
 
     // advance is low whenever the skid entry is full, so a push always finds room
-    overflow: assert property (@(posedge clk) disable iff (rst) !(push && skid_valid && !head_free));
+    // The check starts once reset has acted: before that the state is whatever the
+    // registers started with (the sign-off's gate-level runs start them all at 1).
+    // The initial value holds in simulation only, and synthesis, which ignores
+    // assertions, drops the unread flop.
+    bit reset_seen = 1'b0;
+    always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+
+    overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push && skid_valid && !head_free));
 
 endmodule

@@ -33,8 +33,11 @@ foreach name {VDD VSS} {
   }
 }
 
-set columns [expr {int($width / $bump_pitch)}]
-set rows [expr {int($height / $bump_pitch)}]
+# The array reaches to within about half a pitch of every edge: with whole pitches
+# only, run-5's rows stopped 42 um short of the north edge, and the margin's clock
+# root, fed over that length of M9, dropped 4.0 % on VSS.
+set columns [expr {int(round($width / $bump_pitch))}]
+set rows [expr {int(round($height / $bump_pitch))}]
 set x_start [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y_start [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 foreach name {VDD VSS} {

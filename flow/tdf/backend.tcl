@@ -10,9 +10,14 @@ set clock_root_nets {core_clk ring_clk}
 set gate_group_sinks 16
 set gate_group_span 24.0
 set gate_sizes {5 ICGx2_ASAP7_75t_SL 10 ICGx3_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
-set clock_cluster_sinks 24
-set clock_cluster_span 50
-set insertion_target 310
+# Leaves of 24 flops in clusters of up to 50 um gave a clock slew of 122.6 ps at TT
+# (run-5 sign-off, limit 60) even with BUFx12, so the clusters are smaller.
+set clock_cluster_sinks 16
+set clock_cluster_span 30
+# The routed tree came out 36 ps below the placement estimate (run-4: 296.5 ps
+# routed against 332.5 ps), so the root delay aims 30 ps above the 310 ps wanted,
+# which keeps the latest flops, about 37 ps above the mean, inside the window.
+set insertion_target 340
 set insertion_step 20
 set setup_margin 0
 # flat timing of a level above reads hold inside a block a few ps worse
@@ -29,11 +34,14 @@ set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
 
 # routed ECO
-# One root buffer added about 9.5 ps at SS to run-4's routed tree; the ECO measures
-# each one and stops before the latest flop leaves the window.
+# Run-5's ECO read a step of 11.1 ps for its root buffer on the route stage's SPEF,
+# but once routed the mean moved by 0.9 ps (294.7 to 295.6 ps at SS): the port net
+# kept its old parasitics in the estimate, and a strong buffer at the port mostly
+# takes the load off the port's driver. Root buffers are therefore left to the clock
+# stage, and the ECO delays only the early flops' leaf nets, whose estimate held.
 set insertion_window {270 350}
 set eco_corners {SS TT FF}
-set eco_root_buffers_max 4
+set eco_root_buffers_max 0
 set eco_root_step 10.0
 set eco_window_guard 3.0
 set eco_early_buffer BUFx2_ASAP7_75t_SL
@@ -41,7 +49,10 @@ set eco_early_rounds 3
 # Rerouting every net after the first ECO's repair moved setup by up to 26 ps and
 # hold by up to 13 ps, so its repair keeps margins for the new wiring.
 set eco_setup_margin 10
-set eco_hold_margin 10
+# run-5's second ECO, at 10 ps of hold margin, still read -0.6 ps at FF once routed
+set eco_hold_margin 12
+# Rerouting after run-5's repair left 16 pins at up to 0.334 ns against 0.32 ns.
+set eco_slew_margin 10
 set eco_leaf_sinks 16
 set eco_leaf_buffer BUFx12_ASAP7_75t_SL
 # the ECO runs alone at its stage, as detailed routing does

@@ -113,8 +113,24 @@ detailed_placement
 read_built_constraints constraints/tdf_func.sdc $test_controls
 
 # slew, setup and hold on the extracted layout, at every corner
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization 80
+
+# reset inputs in shift mode
+# Functional constraints leave the reset inputs' hold side untimed, while the shift
+# constraints time them against the tester's clock, where run-5 read -15.2 ps from
+# core_rst_n into its synchronizer. Their hold is repaired here at shift's budgets
+# with the test controls held high, and the functional constraints are then read
+# again. The minimum input delays stay, since a delay with a reference pin cannot be
+# unset, so the session's last report no longer times the reset inputs' setup bound.
+unset_path_exceptions -hold -from [get_ports $asynchronous_inputs]
+set_case_analysis 1 [get_ports $test_controls]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+report_checks -path_delay min -from [get_ports $asynchronous_inputs] -format end > $report_dir/eco_reset_hold.txt
+read_built_constraints constraints/tdf_func.sdc $test_controls
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
 detailed_placement
 check_placement -verbose
