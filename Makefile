@@ -50,6 +50,9 @@ $(TDF)/route.sig: flow/tdf/global_route.tcl flow/tdf/detail_route.tcl flow/tdf/b
 $(TDF)/eco.sig: flow/tdf/routed_eco.tcl flow/tdf/backend.tcl flow/common/timing.tcl FORCE
 	@$(signature)
 
+$(TDF)/swap.sig: flow/tdf/final_swap.tcl flow/tdf/backend.tcl flow/common/timing.tcl FORCE
+	@$(signature)
+
 $(TDF)/views.sig: flow/tdf/views.tcl flow/tdf/abstract.tcl constraints/tdf_func.sdc constraints/tdf_shift.sdc FORCE
 	@$(signature)
 
@@ -79,12 +82,16 @@ $(TDF)/route/final.odb: $(TDF)/global_route.odb $(TDF)/route.sig
 	mkdir -p $(TDF)/route
 	$(OPENROAD) flow/tdf/detail_route.tcl 2>&1 | tee $(TDF)/detail_route.log
 
-# ECO on the routed block; its result is the block's final database and hand-off
+# ECO on the routed block, then threshold swaps on its result, which give the
+# block's final database and hand-off
 eco: $(TDF)/final.odb
 
-$(TDF)/final.odb: $(TDF)/route/final.odb $(TDF)/eco.sig
-	mkdir -p $(REPORTS)
+$(TDF)/eco/final.odb: $(TDF)/route/final.odb $(TDF)/eco.sig
+	mkdir -p $(REPORTS) $(TDF)/eco
 	$(OPENROAD) flow/tdf/routed_eco.tcl 2>&1 | tee $(TDF)/routed_eco.log
+
+$(TDF)/final.odb: $(TDF)/eco/final.odb $(TDF)/swap.sig
+	$(OPENROAD) flow/tdf/final_swap.tcl 2>&1 | tee $(TDF)/final_swap.log
 
 # stream out with the kit's cell layouts; the banks have no layout in the kit
 $(TDF)/klayout.lyt: $(TDF)/final.odb
@@ -106,8 +113,10 @@ $(VIEWS)/tdf.lef: $(TDF)/final.odb $(TDF)/views.sig
 
 $(VIEWS)/tdf_func_views.sdc: constraints/tdf_func.sdc
 	mkdir -p $(VIEWS)
-	sed -e 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' -e '/^set_load /d' $< > $@
+	sed -e 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' -e '/^set_load /d' \
+	  -e 's/^set_case_analysis 0 \[get_ports scan_en\]$$/# scan_en is left free, so that the scan outputs, gated by it, keep their arcs/' $< > $@
 	grep -q 'all_inputs -no_clocks' $@
+	grep -q '^# scan_en is left free' $@
 
 $(VIEWS)/tdf_%.lib: $(TDF)/final.odb $(VIEWS)/tdf_func_views.sdc $(TDF)/views.sig
 	CORNER=$* $(OPENROAD) flow/tdf/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log

@@ -34,7 +34,11 @@ Each timing model is written in a session that loads only its own corner, becaus
 with several corners loaded every model takes the slow clock-to-output delay. The
 models are written from a copy of the functional constraints without the driving
 cell on the clock ports, which would otherwise add about 25 ps to every arc, and
-without the output loads, which the level above supplies. The models carry no
+without the output loads, which the level above supplies. ``scan_en`` is left free
+in that copy, since the scan outputs leave through an AND with it: held at 0, they
+had no arc, and the level above found them unconstrained in both modes (run-5).
+The models therefore also carry the scan paths and the checks on ``scan_en``, which
+a level above disables by holding ``scan_en`` constant. The models carry no
 derate. The level above applies its own on-chip variation to their arcs.
 
 Abutment and pins
@@ -57,18 +61,18 @@ insertion delay is held at SS, the corner of the 1.0 GHz target, and only measur
 TT and FF. The clock tree is built inside the block, and the level above drives the
 clock pin only.
 
-.. table:: Core clock insertion delay of the final block (run-5, after its ECO)
+.. table:: Core clock insertion delay of the final block (run-6)
 
    ======  =======  ===============  =======
    Corner  Mean ps  Flops, ps        Skew ps
    ======  =======  ===============  =======
-   SS      295.6    260.8 to 334.8   74.0
-   TT      236.3    204.6 to 274.0   69.3
-   FF      205.2    173.6 to 243.0   69.5
+   SS      308.9    282.2 to 334.2   52.0
+   TT      244.4    222.4 to 266.2   43.8
+   FF      209.6    189.7 to 231.0   41.2
    ======  =======  ===============  =======
 
-At SS, 305 flops lie below the window of 270 to 350 ps. The ECO's root buffer came
-out about 10 ps faster once routed than its estimate, so the window is not yet met.
+Every flop lies inside the window of 270 to 350 ps at SS, and the registers on ports
+lie within -11.7 and +20.7 ps of the mean there.
 
 Port timing
 -----------

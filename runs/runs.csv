@@ -23,3 +23,10 @@ run-5,global_route,-0.8,-0.8,5.4,0,,13572.6,18ea45a-dirty
 run-5,route,13.8,0.0,-6.3,,0,24798.6,18ea45a-dirty
 run-5,eco_first,-12.2,-23.6,-7.5,,0,24798.6,18ea45a-dirty
 run-5,eco_final,5.7,0.0,-0.6,,0,24798.6,2be6350-dirty
+run-6,global_place,-50.9,-388.5,12.2,,,12126.7,dfafe60-dirty
+run-6,detail_place,-50.3,-409.7,12.1,,,12126.7,dfafe60-dirty
+run-6,clock,-1.9,-3.3,4.9,,,13301.8,dfafe60-dirty
+run-6,global_route,-2.7,-4.7,5.8,0,,13317.8,dfafe60-dirty
+run-6,route,11.7,0.0,-4.5,,0,24798.6,dfafe60-dirty
+run-6,eco,-6.7,-12.2,6.3,,0,24798.6,dfafe60-dirty
+run-6,final,16.7,0.0,2.6,,0,24798.6,dfafe60-dirty

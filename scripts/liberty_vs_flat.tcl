@@ -48,7 +48,8 @@ if {![info exists ::env(CORNER)]} {
   set report [open $report_dir/liberty_vs_flat.txt w]
   puts $report "Liberty views of tdf against flat timing of its layout"
   puts $report "views $view_dir/tdf_CORNER.lib, layout $block_dir/final.v and final.spef"
-  puts $report "constraints $view_dir/tdf_func_views.sdc, which is constraints/tdf_func.sdc without the driving cell on the clock ports,"
+  puts $report "constraints $view_dir/tdf_func_views.sdc, which is constraints/tdf_func.sdc with scan_en left free and without"
+  puts $report "the driving cell on the clock ports,"
   puts $report "with the output loads of constraints/tdf_func.sdc"
   puts $report ""
   puts $report "Each arc is measured in the flat layout as write_timing_model defines it, which leaves out"
@@ -124,8 +125,8 @@ foreach file [list $view $view_sdc $block_sdc $pair_sdc $block_dir/final.v $bloc
   if {![file exists $file]} { stop "missing $file" }
 }
 
-# the views' constraints are the block's, with the clock drivers taken off and
-# the output loads kept or left out
+# the views' constraints are the block's, with scan_en left free, the clock drivers
+# taken off and the output loads kept or left out
 set view_lines [lsearch -all -inline -not -regexp [split [exec cat $view_sdc] "\n"] {^set_load }]
 set block_all [split [exec cat $block_sdc] "\n"]
 set block_loads [lsearch -all -inline -regexp $block_all {^set_load }]
@@ -133,9 +134,11 @@ set block_lines [lsearch -all -inline -not -regexp $block_all {^set_load }]
 set differing [lmap view_line $view_lines block_line $block_lines {
   expr {$view_line eq $block_line ? [continue] : [list $view_line $block_line]}
 }]
-if {[llength $differing] != 1 || ![regexp {^set_driving_cell .*\[all_inputs -no_clocks\]$} [lindex $differing 0 0]]
-    || ![regexp {^set_driving_cell .*\[all_inputs\]$} [lindex $differing 0 1]]} {
-  stop "$view_sdc is not $block_sdc with the driving cell taken off the clock ports"
+if {[llength $differing] != 2 || ![regexp {^set_driving_cell .*\[all_inputs -no_clocks\]$} [lindex $differing 1 0]]
+    || ![regexp {^set_driving_cell .*\[all_inputs\]$} [lindex $differing 1 1]]
+    || ![regexp {^# scan_en is left free} [lindex $differing 0 0]]
+    || [lindex $differing 0 1] ne {set_case_analysis 0 [get_ports scan_en]}} {
+  stop "$view_sdc is not $block_sdc with scan_en left free and the driving cell taken off the clock ports"
 }
 
 # pair derates applied to the view's delay arcs
@@ -363,11 +366,14 @@ proc measure {} {
   if {[llength [find_timing_paths -from $data_inputs -to $outputs -path_delay max]]} {
     foreach input $data_inputs {
       set name [get_full_name $input]
+      # each output edge on its own, since a search to both keeps only the worst
       foreach {side arc} {max combinational min combinational_early} {
-        foreach end [find_timing_paths -from $input -to $outputs -path_delay $side \
-                       -group_path_count 1000 -endpoint_path_count 1 -unique_edges_to_endpoint] {
-          set output [get_full_name [$end pin]]
-          keep [list $output $arc $name - [edge_name [$end end_transition]]] [ps [$end data_arrival_time]] $side
+        foreach pin_edge {rise fall} {
+          foreach end [find_timing_paths -from $input -${pin_edge}_to $outputs -path_delay $side \
+                         -group_path_count 1000 -endpoint_path_count 1 -unique_edges_to_endpoint] {
+            set output [get_full_name [$end pin]]
+            keep [list $output $arc $name - [edge_name [$end end_transition]]] [ps [$end data_arrival_time]] $side
+          }
         }
       }
     }

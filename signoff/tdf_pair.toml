@@ -27,8 +27,8 @@ lib = { slow = "build/tdf/views/tdf_SS.lib", typical = "build/tdf/views/tdf_TT.l
 
 # bump feed points, written by scripts/bump_sources.tcl from the pair floorplan
 [power]
-sources.VDD = [["M9", 27.880, 42.120], ["M9", 38.680, 42.120], ["M9", 114.280, 42.120], ["M9", 125.080, 42.120], ["M9", 71.080, 85.320], ["M9", 81.880, 85.320], ["M9", 157.480, 85.320], ["M9", 168.280, 85.320], ["M9", 27.880, 128.520], ["M9", 38.680, 128.520], ["M9", 114.280, 128.520], ["M9", 125.080, 128.520], ["M9", 71.080, 171.720], ["M9", 81.880, 171.720], ["M9", 157.480, 171.720], ["M9", 168.280, 171.720], ["M9", 27.880, 214.920], ["M9", 38.680, 214.920], ["M9", 114.280, 214.920], ["M9", 125.080, 214.920], ["M9", 71.080, 258.120], ["M9", 81.880, 258.120], ["M9", 157.480, 258.120], ["M9", 168.280, 258.120], ["M9", 27.880, 301.320], ["M9", 38.680, 301.320], ["M9", 114.280, 301.320], ["M9", 125.080, 301.320], ["M9", 71.080, 344.520], ["M9", 81.880, 344.520], ["M9", 157.480, 344.520], ["M9", 168.280, 344.520]]
-sources.VSS = [["M9", 67.880, 42.120], ["M9", 78.680, 42.120], ["M9", 154.280, 42.120], ["M9", 165.080, 42.120], ["M9", 24.680, 85.320], ["M9", 35.480, 85.320], ["M9", 111.080, 85.320], ["M9", 121.880, 85.320], ["M9", 67.880, 128.520], ["M9", 78.680, 128.520], ["M9", 154.280, 128.520], ["M9", 165.080, 128.520], ["M9", 24.680, 171.720], ["M9", 35.480, 171.720], ["M9", 111.080, 171.720], ["M9", 121.880, 171.720], ["M9", 67.880, 214.920], ["M9", 78.680, 214.920], ["M9", 154.280, 214.920], ["M9", 165.080, 214.920], ["M9", 24.680, 258.120], ["M9", 35.480, 258.120], ["M9", 111.080, 258.120], ["M9", 121.880, 258.120], ["M9", 67.880, 301.320], ["M9", 78.680, 301.320], ["M9", 154.280, 301.320], ["M9", 165.080, 301.320], ["M9", 24.680, 344.520], ["M9", 35.480, 344.520], ["M9", 111.080, 344.520], ["M9", 121.880, 344.520]]
+sources.VDD = [["M9", 27.880, 20.520], ["M9", 38.680, 20.520], ["M9", 114.280, 20.520], ["M9", 125.080, 20.520], ["M9", 71.080, 63.720], ["M9", 81.880, 63.720], ["M9", 157.480, 63.720], ["M9", 168.280, 63.720], ["M9", 27.880, 106.920], ["M9", 38.680, 106.920], ["M9", 114.280, 106.920], ["M9", 125.080, 106.920], ["M9", 71.080, 150.120], ["M9", 81.880, 150.120], ["M9", 157.480, 150.120], ["M9", 168.280, 150.120], ["M9", 27.880, 193.320], ["M9", 38.680, 193.320], ["M9", 114.280, 193.320], ["M9", 125.080, 193.320], ["M9", 71.080, 236.520], ["M9", 81.880, 236.520], ["M9", 157.480, 236.520], ["M9", 168.280, 236.520], ["M9", 27.880, 279.720], ["M9", 38.680, 279.720], ["M9", 114.280, 279.720], ["M9", 125.080, 279.720], ["M9", 71.080, 322.920], ["M9", 81.880, 322.920], ["M9", 157.480, 322.920], ["M9", 168.280, 322.920], ["M9", 27.880, 366.120], ["M9", 38.680, 366.120], ["M9", 114.280, 366.120], ["M9", 125.080, 366.120]]
+sources.VSS = [["M9", 67.880, 20.520], ["M9", 78.680, 20.520], ["M9", 154.280, 20.520], ["M9", 165.080, 20.520], ["M9", 24.680, 63.720], ["M9", 35.480, 63.720], ["M9", 111.080, 63.720], ["M9", 121.880, 63.720], ["M9", 67.880, 106.920], ["M9", 78.680, 106.920], ["M9", 154.280, 106.920], ["M9", 165.080, 106.920], ["M9", 24.680, 150.120], ["M9", 35.480, 150.120], ["M9", 111.080, 150.120], ["M9", 121.880, 150.120], ["M9", 67.880, 193.320], ["M9", 78.680, 193.320], ["M9", 154.280, 193.320], ["M9", 165.080, 193.320], ["M9", 24.680, 236.520], ["M9", 35.480, 236.520], ["M9", 111.080, 236.520], ["M9", 121.880, 236.520], ["M9", 67.880, 279.720], ["M9", 78.680, 279.720], ["M9", 154.280, 279.720], ["M9", 165.080, 279.720], ["M9", 24.680, 322.920], ["M9", 35.480, 322.920], ["M9", 111.080, 322.920], ["M9", 121.880, 322.920], ["M9", 67.880, 366.120], ["M9", 78.680, 366.120], ["M9", 154.280, 366.120], ["M9", 165.080, 366.120]]
 
 # ports that the limits leave open: clocks, resets, scan, and every port in shift
 
@@ -95,9 +95,4 @@ load_ff = 10
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset pin enters both instances, where each has its own reset synchronizer; tdf's own sign-off checks those"
-
-[[crossing]]
-scheme = "other"
-from = ["u_west.scan_out", "u_east.scan_out"]
-reason = "the instances' views are written in functional mode, where the scan outputs read 0, so they carry no arc from a clock; shift through the pair is timed flat"
 

@@ -188,4 +188,4 @@ foreach net [$block getNets] {
 }
 puts "ECO: $unrouted nets unrouted for detailed routing"
 
-route_and_finish $build_dir $report_dir $eco_corners $route_iterations final
+route_and_finish $build_dir/eco $report_dir $eco_corners $route_iterations eco
