@@ -188,7 +188,7 @@ image-routed: $(TDF)/final.odb
 	  -rd width=300 -rd height=1200 -rd layers="M3:#6090d0,M4:#4080c0,M5:#40a060,M6:#d09030,M7:#c04040"
 
 clean-tdf:
-	rm -rf $(TDF)/synth.v $(TDF)/*.odb $(TDF)/reports
+	rm -rf $(TDF)/synth.v $(TDF)/*.odb $(TDF)/route $(TDF)/eco $(TDF)/reports
 
 # the floorplan check must fail on a deliberately damaged copy of the placed database
 PLACED ?= $(TDF)/placed.odb

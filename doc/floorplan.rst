@@ -199,8 +199,15 @@ on it afterwards, because the tree builder otherwise gives them a tree of their 
 that runs early. Each bank gets a copy of the leaf buffer nearest its clock pin,
 driven from the same net, so that it is clocked with that leaf's flops. The tree is
 estimated with M5's resistance, the layer on which it is mostly routed, in place of
-the platform's 51 ohm/um. A chain of buffers at the root would raise the mean
-insertion delay to its target if the tree came out faster than planned.
+the platform's 51 ohm/um. The register tree's leaves drive at most 16 flops within
+30 um: leaves of 24 flops within 50 um gave a clock slew of 122.6 ps at TT in run-5,
+against a limit of 60 ps. Buffers at the root then raise the mean insertion delay
+to 340 ps on placement parasitics, since the routed tree comes out 20 to 36 ps
+faster than that estimate (run-4 and run-6). The first root buffer adds little,
+because it mostly takes the tree's load off the port's driving cell (run-6: -4.5 ps,
+then +19.4 ps for the second). The routed ECO then delays the leaf nets of flops
+still below 273 ps, and the last stage moves a flop more than 40 um from its leaf
+to the nearest other leaf.
 
 After the tree the constraints are read again, so that the port budgets count from
 the mean arrival, and timing is repaired at SS and FF together. The flow frees
