@@ -59,7 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=small",
+      "+test=outer",
+      "+test=wide",
+      "+test=upward",
+      "+test=vectors",
+      "+test=resets +seed=3",
+      "+test=config",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",
