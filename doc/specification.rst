@@ -146,7 +146,7 @@ and cp = c[k* + 1]. At the ends the missing neighbour is mirrored: k* = 0 takes
 cm = c[1], and k* = 7 takes cp = c[6].
 
 The curvature is a = cm - 2 c0 + cp (0 to 510) and the slope difference
-n = cm - cp, with |n| <= a.
+n = cm - cp, with \|n\| <= a.
 
 - Offset in 1/16 site: for a = 0 it is 0, otherwise
   ``f = sign(n) * floor((16 |n| + a) / (2a))``, which lies in -8 to 8.
@@ -389,12 +389,12 @@ Clocks, resets and modes
 
 .. table:: Clocks
 
-   ===========  ==========  =============================  ==================  =====================================
-   Clock        Port        Period                         Uncertainty         Domain
-   ===========  ==========  =============================  ==================  =====================================
-   ``core_clk`` core_clk    1.0 ns (func), 5 ns (shift)    30 ps setup, 8 ps   datapath, streams, chain, SRAMs
-   ``ring_clk`` ring_clk    10 ns (func), 5 ns (shift)     300 ps setup, 8 ps  ring node, ring-side registers
-   ===========  ==========  =============================  ==================  =====================================
+   ============  ==========  =============================  ==================  =====================================
+   Clock         Port        Period                         Uncertainty         Domain
+   ============  ==========  =============================  ==================  =====================================
+   ``core_clk``  core_clk    1.0 ns (func), 5 ns (shift)    30 ps setup, 8 ps   datapath, streams, chain, SRAMs
+   ``ring_clk``  ring_clk    10 ns (func), 5 ns (shift)     300 ps setup, 8 ps  ring node, ring-side registers
+   ============  ==========  =============================  ==================  =====================================
 
 The clocks are asynchronous in ``func``. In ``shift`` both ports carry the
 200 MHz shift clock, ``scan_en`` and ``scan_mode`` are 1, and every clock gate is

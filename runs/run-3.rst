@@ -1,5 +1,5 @@
 run-3: first pass of tdf through clock tree and routing
-======================================================
+=======================================================
 
 Flow of commit c4caeff (RTL as at 52e325d, with tlast and tuser of both output
 streams zeroed while idle), rebuilt from synthesis: scan swap, floorplan,

@@ -191,13 +191,13 @@ Own checks on the routed block
 
 .. table:: Own checks, run-4 routed database
 
-   ==================  ======  ==================================================
-   Check               Result  Figure
-   ==================  ======  ==================================================
-   scan shift          pass    every chain, on final.v and this run's chain file
-   four-state reset    pass    every control output known after reset, final.v
-   SLVT share          pass    2.81 % of cells, limit 25 %
-   insertion, skew     fail    46 flops below 270 ps at SS; skew met at SS, TT, FF
+   ==================  =======  ===================================================
+   Check               Result   Figure
+   ==================  =======  ===================================================
+   scan shift          pass     every chain, on final.v and this run's chain file
+   four-state reset    pass     every control output known after reset, final.v
+   SLVT share          pass     2.81 % of cells, limit 25 %
+   insertion, skew     fail     46 flops below 270 ps at SS; skew met at SS, TT, FF
    Liberty vs flat     not run
    flat pair timing    not run
-   ==================  ======  ==================================================
+   ==================  =======  ===================================================

@@ -16,16 +16,16 @@ tdf,timed_endpoints,59006
 tdf,wire_length_um,465480
 tdf_pair,bench_cycles,6563
 tdf_pair,bench_sites_per_kcycle,2000
-tdf_pair,cell_area_um2,118.113
+tdf_pair,cell_area_um2,117.996
 tdf_pair,core_area_um2,73580.2
 tdf_pair,die_area_um2,74828.8
 tdf_pair,excepted_endpoints,8
 tdf_pair,exceptions,6
-tdf_pair,hold_slack_ns,-0.255273
+tdf_pair,hold_slack_ns,-0.257198
 tdf_pair,max_delays_ns,1
 tdf_pair,period_ns,1
-tdf_pair,power_mw,142.383
-tdf_pair,setup_slack_ns,-0.192552
+tdf_pair,power_mw,142.337
+tdf_pair,setup_slack_ns,-0.19177
 tdf_pair,synth_cells,0
 tdf_pair,timed_endpoints,2128
-tdf_pair,wire_length_um,18519.8
+tdf_pair,wire_length_um,18519.5

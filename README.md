@@ -11,9 +11,9 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-5: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-6: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the routed `tdf` of run-5 after its ECO, north at the top, with M3
+The picture shows the final routed `tdf` of run-6, north at the top, with M3
 to M7: the M5 to M7 supply straps, the signal wires of the logic column, and the M7
 wires that cross the bank column on the east edge. `runs/tdf_units.png` shows the
 placed registers by unit.
@@ -21,40 +21,62 @@ placed registers by unit.
 Status
 ------
 
-**Not signed off.** The RTL is frozen at 54a8b42 (see the specification, section RTL
-freeze). Figures come from run-5 (`runs/run-5.rst`), built from the flow of commit
-18ea45a and its second ECO (the ECO settings of this README's commit), and from its
-sign-off runs.
+**`tdf` is signed off** (SIGNOFF PASS, 28 passed, run-6); **`tdf_pair` is not**.
+The RTL is frozen at 54a8b42, with one later change to two assertions (see the
+specification, section RTL freeze). Figures come from run-6 (`runs/run-6.rst`),
+built from the flow of commit afe9385 (its stage rows say `dfafe60-dirty`, the
+commit that synthesis saw), and from its sign-off runs, recorded in
+`runs/signoff.csv`.
 
 Closed:
 - RTL of every unit, bit-exact against the reference model on all ten cases; the
   writeback buffer is four beats, the most that its reservation lets it hold.
-- `tdf` through scan stitching, clock tree, global and detailed route (0 violations),
-  a routed ECO (root buffer, leaf sizes, tie cells, slew, setup and hold repair,
-  every net routed again, 0 violations), fill, extraction, GDS, abstract LEF,
-  Liberty at SS, TT and FF (each in its own session, without the clock driving cell
-  and output loads), netlist and SPEF. `make eco` writes the final database.
-- Synthesis keeps the names of register arrays, and the rtl check of sign-off
-  passes, as do equiv, lvs, drc, ir, gatesim, mutants and crossings (run-5 final).
+- `tdf`: scan stitching, clock tree, global and detailed route, a routed ECO (leaf
+  delays and sizes, tie cells, slew, setup and hold repair, hold of the reset inputs
+  in shift mode, every net routed again) and a last routed stage (SLVT swaps on the
+  worst paths, far flops moved to a nearer clock leaf, slew, the changed nets routed
+  again), all at 0 violations, then fill, extraction, GDS, abstract LEF, Liberty at
+  SS, TT and FF (each in its own session), netlist and SPEF. `make eco` writes the
+  final database.
+- `signoff run signoff/tdf.toml`: SIGNOFF PASS, setup +13.7 ps, hold +2.6 ps, every
+  mode and corner, with equiv, lvs, drc, ir, gatesim, rtl, mutants, crossings,
+  clocks and electrical among the passes.
 - Own checks on the final block: scan shift through every chain, four-state reset,
-  SLVT share (3.15 %) pass; skew 74.0, 69.3 and 69.5 ps at SS, TT and FF.
-- `tdf_pair` routed to 0 violations with a GDS on views of the final block.
-- CI (`make ci`, 17 steps): passed on 18ea45a in a clean clone.
+  SLVT share (2.70 %), and insertion delay (282.2 to 334.2 ps at SS, skew 52.0, 43.8
+  and 41.2 ps at SS, TT and FF, port registers within -11.7 and +20.7 ps of the mean).
+- `tdf_pair` routed to 0 violations with a GDS on the final views. Its sign-off run
+  ends SIGNOFF OPEN with 25 passed (drc, lvs, gatesim, mutants, crossings,
+  constrained, levels and the rest); its three open items are `tool:` rows.
+- The pair bench runs the block's tests on both instances (10 runs, 8.4 s), and
+  the pair's mutants pass: 27 of 30 caught, 15 of 20 control.
+- CI (`make ci`, 17 steps): passed on 86e8cce in a clean clone (17 passed, 0 failed).
+  The commits after it change only documents, records and the list of open items.
 
 Open (each in `signoff/pending`):
-- Sign-off of `tdf` after the ECO ended SIGNOFF OPEN (25 passed, setup met, recorded
-  in `runs/signoff.csv`): hold -0.6 ps at FF on 2 scan inputs, shift hold -15.2 ps
-  from `core_rst_n` into its synchronizer, 16 slew pins on clock-gate enables
-  (0.334 ns against 0.32) and a clock slew of 122.6 ps at TT on one 24-flop leaf.
-- Insertion delay: flops 260.8 to 334.8 ps at SS, 305 of 13,097 below 270 ps; the
-  routed root came out about 10 ps faster than the ECO's estimate.
-- `tdf_pair`: port budgets and abutted nets are open as `tool:` rows, with flat
-  timing of the pair standing in; its gate-level runs, IR drop in the north margin
-  and the scan outputs' constraints are open. Its sign-off run on the final views had
-  not ended at landing (drc still running), and flat timing of the pair and the
-  Liberty check have not run on the final views.
-- CI has not run again on the commits after 18ea45a.
-- One mutant survives: bit 13 of the 16-bit overrun counter.
+- `tdf_pair` sign-off, as `tool:` rows: port budgets (the mean-arrival reference
+  finds no register inside the instances' views, so output setup reads -191.8 ps
+  and input hold -257.2 ps at SS), the 42 abutted chain and ring nets taken as
+  unrouted, and IR drop (each instance's whole 71 mW drawn at one node reads 9.7 %
+  on VDD against 1.2 %). Flat timing of the pair stands in for the first two; no own
+  check stands in for the drop yet.
+- Flat timing of the pair: setup -26.1 ps at SS on 326 endpoints behind the pair's
+  inputs (`prefetch_tuser`, `writeback_tready`), where the pair's port buffer and
+  wire come on top of the block's own input budget. The block needs that margin on
+  its inputs. Hold and shift meet, and the abutted chain crosses with 94.9 ps of hold
+  at FF. In shift mode the script reports 24,242 scan inputs without a constraint,
+  which was not examined.
+- The block's Liberty views against its flat timing: 677 of 6,768 arcs differ by more
+  than 10 ps, 664 of them because each view's one clock-to-output table is the late
+  arrival, which overstates the early arrival by up to 39.3 ps (218.8 ps on
+  `scan_en` to `scan_out[7]`), so hold at a level above reads optimistic through the
+  views. `results_tready` setup reads up to 27.3 ps below flat.
+- One mutant of the block survives its bench: bit 13 of the 16-bit overrun counter.
+- The pair bench: apart from `workload`, `stalls` and `ring`, both instances carry
+  the same case and configuration; its configuration sweeps are shorter than the
+  block bench's; 3 mutants and 5 control mutants survive at the pair (listed in
+  `runs/run-6.rst`); and its test procedures repeat much of the block bench's.
+- The final stage's search for changed nets repeats the ECO's (`flow/tdf/final_swap.tcl`
+  and `flow/tdf/routed_eco.tcl`).
 
 Targets
 -------
@@ -63,18 +85,19 @@ Targets
 |---|---|---|---|
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | setup +7.4 ps, sign-off | run-5 final |
-| hold | 8 ps uncertainty | -0.6 ps at FF (2 endpoints); shift -15.2 ps (reset input), sign-off | run-5 final |
-| cells | planned 100,000 | 86,684 synthesized | run-5 |
-| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.5% | run-5 |
-| SLVT share | at most 25% | 3.15% | run-5 final |
-| insertion delay, skew | 270 to 350 ps, 80 ps | 260.8 to 334.8 ps; 74.0 / 69.3 / 69.5 ps | run-5 final |
-| static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | `tdf` passes; pair VSS 4.0% | run-5 sign-off |
-| DRC, LVS | no class beyond a stock block's | `tdf` passes | run-5 sign-off |
-| Liberty against flat timing | 10 ps | see `runs/run-5.rst` | run-5 |
+| core clock | 1.0 GHz at SS | setup +13.7 ps, sign-off | run-6 final |
+| hold | 8 ps uncertainty | +2.6 ps, sign-off, every mode and corner | run-6 final |
+| cells | planned 100,000 | 86,542 synthesized | run-6 |
+| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.5% | run-6 |
+| SLVT share | at most 25% | 2.70% | run-6 final |
+| insertion delay, skew | 270 to 350 ps, 80 ps | 282.2 to 334.2 ps; 52.0 / 43.8 / 41.2 ps | run-6 final |
+| static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | `tdf` passes; pair 9.7 % at one node (`tool:` row) | run-6 sign-off |
+| DRC, LVS | no class beyond a stock block's | both pass | run-6 sign-off |
+| Liberty against flat timing | 10 ps | 677 of 6,768 arcs over | run-6 final |
+| flat timing of the pair | setup and hold, every mode | setup -26.1 ps at SS on pair inputs; hold met | run-6 final |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-5 final |
-| outputs known after reset | no control output unknown | met on the final netlist | run-5 final |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-6 final |
+| outputs known after reset | no control output unknown | met on the final netlist | run-6 final |
 
 
 Layout of the repository
@@ -108,7 +131,7 @@ Running
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make synth`, `make place` | synthesis and placement of `tdf` in `build/tdf/` |
 | `make clock`, `make route`, `make gds`, `make views` | the tree, routing (into `build/tdf/route/`), GDS and hand-off views of `tdf` |
-| `make eco` | the ECO on the routed `tdf`, which writes its final database, netlist and SPEF |
+| `make eco` | the ECO on the routed `tdf` (into `build/tdf/eco/`) and the last routed stage, which writes its final database, netlist and SPEF |
 | `make pair` | the floorplan, routing and GDS of `tdf_pair` on the views of `tdf` |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the own checks (not in CI); `SIGNOFF_RECORD=--record` records the figures |
 | `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` |
