@@ -152,7 +152,8 @@ the view than its earliest flat arrival at SS, and ``scan_en`` to ``scan_out[7]`
 much. The other 13 rows are ``results_tready`` setup and hold (11 to 27 ps) and one
 ``ring_out_data[5]`` arc (11.0 ps). The check's search for combinational arcs kept
 only the worse output edge, which left 16 scan-output arcs unmatched on the first
-try, and now searches each edge on its own.
+try, and now searches each edge on its own. After that change, ``make test-check-liberty``
+ran again and the check failed on its shifted ``costs_tvalid`` arc, as it should.
 
 Pair
 ----
