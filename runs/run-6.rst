@@ -198,11 +198,25 @@ Flat timing of the pair (``make check-flat-pair``) on the final views::
    mode   corner   setup_ps setup_tns_ps   viol    hold_ps hold_tns_ps   viol cross_setup cross_hold
    func   SS          -26.1     -3137.5    326       21.9         0.0      0      380.5      194.1
    func   FF          131.6         0.0      0        2.6         0.0      0      646.4       94.9
-   shift  SS         1931.9         0.0      0       31.9         0.0      0     3996.4      194.1
+   shift  SS         1931.9         0.0      0       21.9         0.0      0     3996.4      194.1
    shift  FF         2232.7         0.0      0        2.6         0.0      0     4329.2       94.9
 
 Every setup miss lies behind a pair input (``prefetch_tuser``, ``writeback_tready``):
 the pair's port buffer (BUFx4, about 30 ps) and wire come on top of the input
 budget that the block meets with its own margin. The block needs about 30 ps more
-on those inputs, which its flow SDC can reserve. In shift mode the script reports
-24,242 scan inputs and 11,652 D pins without a constraint, which was not examined.
+on those inputs, which its flow SDC can reserve.
+
+The first pass of this check reported 24,242 scan inputs and 11,652 D pins without a
+constraint in shift mode. In a probe, the flops behind clock gates launched no path
+there: OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1. The check now leaves ``scan_en`` free in shift mode, which times the scan and
+functional inputs of every register at the shift clock. The table above is from
+that run, in which only the 31,050 SE pins, constant in that mode, stand without a
+constraint.
+
+The check's bad input (``make test-check-flat-pair``) could not be made on this
+layout, since its generator found no SPEF net into the east instance's chain and
+ring pins, which join by abutment. It now gives each such net a D_NET of its own
+with 2 pF at the east pin, and the check then fails as it should::
+
+   FAIL func SS crossing setup: worst slack -7063.5 ps

@@ -165,6 +165,16 @@ foreach text [split [exec cat $block_sdc] "\n"] {
 }
 set_propagated_clock [all_clocks]
 
+# scan_en free in shift mode
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+# which left every gated register of run-6 untimed in this mode (24,242 scan inputs
+# without a constraint). Left free, the enable times the scan and the functional
+# inputs of every register at the shift clock, a superset of the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  line "  scan_en left free: OpenSTA passes no clock through a gate held open by it"
+}
+
 line "mode $mode, corner $corner, $leaf_count leaf cells"
 foreach name [array names ::clock_arrival::chosen] {
   line "  port delays of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"

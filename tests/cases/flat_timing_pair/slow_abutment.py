@@ -1,6 +1,7 @@
 # deliberate bad input for scripts/flat_timing_pair.tcl: a copy of the pair's
 # netlist and SPEF in which every net into u_east mv_in_* and ring_in_* carries
-# 2 pF more at the east pin, so that the crossing paths miss setup
+# 2 pF more at the east pin, so that the crossing paths miss setup; nets that join
+# by abutment, with no wire at the pair, get a D_NET of their own
 
 import re
 import shutil
@@ -68,6 +69,45 @@ for line in lines:
         if line.startswith("*END"):
             net = None
     output.append(line)
+
+# abutted nets without a wire at the pair have no D_NET: give each one of its own,
+# from the west pin to the east pin, with the extra load at the east pin
+netlist = (source / "final.v").read_text()
+
+
+def connections(instance, pattern):
+    body = re.search(r"\btdf " + instance + r" \((.*?)\);", netlist, re.S).group(1)
+    found = {}
+    for port, value in re.findall(r"\.(\w+)\((.*?)\)(?=,\s*\.|\s*$)", body, re.S):
+        if not re.match(pattern, port):
+            continue
+        nets = [n.strip().lstrip("\\").strip() for n in value.strip().strip("{}").split(",")]
+        if len(nets) == 1:
+            found[nets[0]] = port
+        else:
+            for bit, name in enumerate(reversed(nets)):
+                found[name] = f"{port}[{bit}]"
+    return found
+
+
+east = connections("u_east", r"(mv_in_|ring_in_)")
+west = connections("u_west", r"(mv_out_|ring_out_)")
+indices = {name: index for index, name in names.items()}
+with_wire = set()
+for line in lines:
+    if line.startswith("*D_NET"):
+        with_wire.add(plain(line.split()[1]))
+added = []
+for name, east_pin in sorted(east.items()):
+    if name in with_wire or name not in west:
+        continue
+    spef_name = indices.get(name.replace("[", "\\[").replace("]", "\\]"), name)
+    east_node = f"u_east:{east_pin}"
+    west_node = f"u_west:{west[name]}"
+    added += [f"*D_NET {spef_name} {extra / cap_unit:g}", "", "*CONN", f"*I {west_node} O", f"*I {east_node} I",
+              "", "*CAP", f"1 {east_node} {extra / cap_unit:g}", "", "*RES", f"1 {west_node} {east_node} 0.001", "*END", ""]
+    damaged += 1
+output += added
 
 if not damaged:
     sys.exit(f"no net into u_east mv_in_* or ring_in_* in {source}/final.spef")

@@ -63,8 +63,8 @@ Open (each in `signoff/pending`):
   inputs (`prefetch_tuser`, `writeback_tready`), where the pair's port buffer and
   wire come on top of the block's own input budget. The block needs that margin on
   its inputs. Hold and shift meet, and the abutted chain crosses with 94.9 ps of hold
-  at FF. In shift mode the script reports 24,242 scan inputs without a constraint,
-  which was not examined.
+  at FF. In shift mode the check leaves `scan_en` free, since OpenSTA passes no
+  clock through a clock gate held open by it.
 - The block's Liberty views against its flat timing: 677 of 6,768 arcs differ by more
   than 10 ps, 664 of them because each view's one clock-to-output table is the late
   arrival, which overstates the early arrival by up to 39.3 ps (218.8 ps on
