@@ -49,8 +49,8 @@ Closed:
   constrained, levels and the rest); its three open items are `tool:` rows.
 - The pair bench runs the block's tests on both instances (10 runs, 8.4 s), and
   the pair's mutants pass: 27 of 30 caught, 15 of 20 control.
-- CI (`make ci`, 17 steps): passed on 86e8cce in a clean clone (17 passed, 0 failed).
-  The commits after it change only documents, records and the list of open items.
+- CI (`make ci`, 17 steps): passed on 6a19ee9 in a clean clone (17 passed, 0 failed).
+  The commit after it changes only this README.
 
 Open (each in `signoff/pending`):
 - `tdf_pair` sign-off, as `tool:` rows: port budgets (the mean-arrival reference
