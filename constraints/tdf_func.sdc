@@ -26,16 +26,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {costs_tready prefetch_tready results_* writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser scan_out*}]
 set_load 4 [get_ports {mv_out_* ring_out_*}]
 
+# input margin of the flow
+# A level above puts a port buffer and its wire in front of every input pin, about
+# 40 ps in the pair (run-6 flat timing), on top of the budget. The flow therefore
+# times the stream inputs 50 ps tighter by setting flow_input_margin, and sign-off
+# reads the budgets as they are.
+set input_margin [expr {[info exists ::flow_input_margin] ? $::flow_input_margin : 0}]
+
 # cost and prefetch streams
 set core_outside [at_mean_arrival core_clk]
 set cost_inputs [get_ports {costs_tdata* costs_tvalid costs_tlast costs_tuser}]
-set_input_delay {*}$core_outside -max 450 $cost_inputs
+set_input_delay {*}$core_outside -max [expr {450 + $input_margin}] $cost_inputs
 set_input_delay {*}$core_outside -min 0 $cost_inputs
 set_output_delay {*}$core_outside -max 450 [get_ports costs_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports costs_tready]
 
 set prefetch_inputs [get_ports {prefetch_tdata* prefetch_tvalid prefetch_tlast prefetch_tuser}]
-set_input_delay {*}$core_outside -max 550 $prefetch_inputs
+set_input_delay {*}$core_outside -max [expr {550 + $input_margin}] $prefetch_inputs
 set_input_delay {*}$core_outside -min 0 $prefetch_inputs
 set_output_delay {*}$core_outside -max 550 [get_ports prefetch_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports prefetch_tready]
@@ -44,17 +51,17 @@ set_output_delay {*}$core_outside -min 0 [get_ports prefetch_tready]
 set result_outputs [get_ports {results_tdata* results_tvalid results_tlast results_tuser}]
 set_output_delay {*}$core_outside -max 400 $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
-set_input_delay {*}$core_outside -max 400 [get_ports results_tready]
+set_input_delay {*}$core_outside -max [expr {400 + $input_margin}] [get_ports results_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports results_tready]
 
 set writeback_outputs [get_ports {writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser}]
 set_output_delay {*}$core_outside -max 550 $writeback_outputs
 set_output_delay {*}$core_outside -min 0 $writeback_outputs
-set_input_delay {*}$core_outside -max 550 [get_ports writeback_tready]
+set_input_delay {*}$core_outside -max [expr {550 + $input_margin}] [get_ports writeback_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports writeback_tready]
 
 # motion-vector chain
-set_input_delay {*}$core_outside -max 350 [get_ports {mv_in_*}]
+set_input_delay {*}$core_outside -max [expr {350 + $input_margin}] [get_ports {mv_in_*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {mv_in_*}]
 set_output_delay {*}$core_outside -max 350 [get_ports {mv_out_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {mv_out_*}]

@@ -11,8 +11,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# shift holds the scan controls high, which opens every clock gate and bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode holds the reset synchronizers bypassed. scan_en is 1 in shift but is left
+# free here, because OpenSTA passes no clock edge through a clock gate whose SE is held
+# at 1, which would leave every gated register untimed. The functional D paths are
+# then timed at the shift clock as well, which is harmless at 200 MHz.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -43,6 +45,10 @@ set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+
+# scan enable, which also gates the scan outputs
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # resets under tester control
 set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]

@@ -11,8 +11,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# shift holds the scan controls high, which opens every clock gate and bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode holds the reset synchronizers bypassed. scan_en is 1 in shift but is left
+# free here, because OpenSTA passes no clock edge through a clock gate whose SE is held
+# at 1, which would leave every gated register untimed. The functional D paths are
+# then timed at the shift clock as well, which is harmless at 200 MHz.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation, doubled on the banks, which have a typical view only
@@ -37,6 +39,10 @@ set_input_delay {*}$core_outside -max 2000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 2000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# scan enable, which also gates the scan outputs
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # resets under tester control
 set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
@@ -63,8 +69,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # clock domain crossings
 # No chain crosses between the two clocks, so every path between them ends on a
-# D pin that the scan multiplexer ignores while scan_en is 1, or on a synchronizer's
-# first stage, which only the second stage's ignored D pin reads. Their hold side is
-# not timed in this mode.
+# D pin that the scan multiplexer ignores while scan_en is 1, on a synchronizer's
+# first stage, which only the second stage's ignored D pin reads, or on a ring-clock
+# SE pin from scan_en, which the tester holds still while it shifts. Their hold side
+# is not timed in this mode.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -287,7 +287,7 @@ module tdf_packer (
     logic [DEPTH-1:0] filled;
     logic [DEPTH-1:0] filled_after_pop;
     logic [DEPTH-1:0] write_slot;
-    logic [65:0]      entries [DEPTH];
+    logic [63:0]      entries [DEPTH];
     logic             pop;
 
     assign pop = filled[0] && writeback_tready;
@@ -306,19 +306,41 @@ module tdf_packer (
     always_ff @(posedge clk) begin
         for (int i = 0; i < DEPTH - 1; i++) begin
             if (push && write_slot[i])
-                entries[i] <= push_entry;
+                entries[i] <= push_entry[63:0];
             else if (pop)
                 entries[i] <= entries[i+1];
         end
         if (push && write_slot[DEPTH-1])
-            entries[DEPTH-1] <= push_entry;
+            entries[DEPTH-1] <= push_entry[63:0];
+    end
+
+    // markers of the entries
+    // They are kept apart from the data, reset, and 0 in every empty entry, so that
+    // the port markers read 0 while no beat is offered and leave straight from a flop.
+    logic [1:0] markers [DEPTH];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int i = 0; i < DEPTH; i++)
+                markers[i] <= 2'b00;
+        end else begin
+            for (int i = 0; i < DEPTH - 1; i++) begin
+                if (push && write_slot[i])
+                    markers[i] <= push_entry[65:64];
+                else if (pop)
+                    markers[i] <= markers[i+1];
+            end
+            if (push && write_slot[DEPTH-1])
+                markers[DEPTH-1] <= push_entry[65:64];
+            else if (pop)
+                markers[DEPTH-1] <= 2'b00;
+        end
     end
 
     assign writeback_tvalid = filled[0];
-    // the markers read 0 while no beat is offered, so that they are known from reset
-    assign writeback_tuser = entries[0][65] && filled[0];
-    assign writeback_tlast = entries[0][64] && filled[0];
-    assign writeback_tdata = entries[0][63:0];
+    assign writeback_tuser = markers[0][1];
+    assign writeback_tlast = markers[0][0];
+    assign writeback_tdata = entries[0];
 
     // reserved records
     // both outcomes of the pop are formed ahead, so that writeback_tready only

@@ -30,43 +30,39 @@ module tdf_result_tx (
 
     assign skid_valid_next = head_free ? (skid_valid && push) : (skid_valid || push);
 
+    // The markers are registers of their own that read 0 while no result is
+    // offered, so that they are known from reset and leave the block straight from
+    // a flop, as the other result outputs do.
     always_ff @(posedge clk) begin
         if (rst) begin
             results_tvalid <= 1'b0;
+            results_tlast <= 1'b0;
+            results_tuser <= 1'b0;
             skid_valid <= 1'b0;
             advance <= 1'b0;
         end else begin
-            if (head_free)
+            if (head_free) begin
                 results_tvalid <= skid_valid || push;
+                results_tlast <= skid_valid ? skid_last : push && in_last;
+                results_tuser <= skid_valid ? skid_user : push && in_user;
+            end
             skid_valid <= skid_valid_next;
             advance <= !skid_valid_next;
         end
     end
 
     // head and skid data
-    logic head_last;
-    logic head_user;
-
     always_ff @(posedge clk) begin
-        if (head_free && skid_valid) begin
+        if (head_free && skid_valid)
             results_tdata <= skid_data;
-            head_last <= skid_last;
-            head_user <= skid_user;
-        end else if (head_free && push) begin
+        else if (head_free && push)
             results_tdata <= in_data;
-            head_last <= in_last;
-            head_user <= in_user;
-        end
         if (push && skid_valid_next) begin
             skid_data <= in_data;
             skid_last <= in_last;
             skid_user <= in_user;
         end
     end
-
-    // the markers read 0 while no result is offered, so that they are known from reset
-    assign results_tlast = head_last && results_tvalid;
-    assign results_tuser = head_user && results_tvalid;
 
     // advance is low whenever the skid entry is full, so a push always finds room
     // The check starts once reset has acted: before that the state is whatever the

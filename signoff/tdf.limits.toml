@@ -93,3 +93,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_sites_per_kcycle"
 min = 2000
+
+# outline at RTL freeze: 54 % starting utilization, 4:1, 88.128 x 352.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 31030

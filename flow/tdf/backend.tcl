@@ -60,3 +60,63 @@ set eco_threads $route_threads
 
 # hand-off views
 set view_dir build/tdf/views
+
+# nets whose wires a routed edit invalidates
+# A net counts as changed when its pins differ from the snapshot, or when one of its
+# cells moved or took a master of another layout. Threshold flavours of one cell share
+# a layout, so a swap between them changes no wire.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc cell_layout {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+  list [$inst getLocation] $layout
+}
+
+proc layout_snapshot {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_layout $inst]
+  }
+  list $pins $cells
+}
+
+proc unroute_changed_nets {block snapshot} {
+  lassign $snapshot pins cells
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_layout $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  dict size $touched
+}

@@ -30,23 +30,7 @@ foreach corner $eco_corners {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-set places_before {}
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth]]
-}
+set snapshot [layout_snapshot $block]
 
 # threshold swaps
 # An L or R cell on a path below the margin is swapped for its SLVT twin, which has
@@ -130,32 +114,7 @@ detailed_placement
 check_placement -verbose
 
 # wires of every net whose pins changed, or whose cells were moved or resized
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name]
-      && [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getWidth]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "final: [dict size $touched] nets routed again"
+puts "final: [unroute_changed_nets $block $snapshot] nets routed again"
 global_route -end_incremental
 global_connect
 

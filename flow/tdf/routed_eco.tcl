@@ -19,24 +19,7 @@ foreach corner $eco_corners {
 
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set snapshot [layout_snapshot $block]
 
 global_route -start_incremental
 
@@ -120,11 +103,13 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utiliz
 # Functional constraints leave the reset inputs' hold side untimed, while the shift
 # constraints time them against the tester's clock, where run-5 read -15.2 ps from
 # core_rst_n into its synchronizer. Their hold is repaired here at shift's budgets
-# with the test controls held high, and the functional constraints are then read
-# again. The minimum input delays stay, since a delay with a reference pin cannot be
-# unset, so the session's last report no longer times the reset inputs' setup bound.
+# with scan_mode high and scan_en left free, as in the shift constraints, since a
+# clock gate whose SE is held high passes no clock in OpenSTA. The functional
+# constraints are then read again. The minimum input delays stay, since a delay with
+# a reference pin cannot be unset, so the session's last report no longer times the
+# reset inputs' setup bound.
 unset_path_exceptions -hold -from [get_ports $asynchronous_inputs]
-set_case_analysis 1 [get_ports $test_controls]
+set_case_analysis 1 [get_ports scan_mode]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
@@ -136,32 +121,8 @@ detailed_placement
 check_placement -verbose
 
 # wires of every net whose pins changed, or whose cells were moved or resized
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets changed"
+set changed [unroute_changed_nets $block $snapshot]
+puts "ECO: $changed nets changed"
 global_route -end_incremental
 
 # global_connect skips dont_touch cells, which left the root and delay buffers

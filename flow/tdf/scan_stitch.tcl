@@ -163,6 +163,32 @@ proc untie_output {port} {
 
 set scan_enable [$block findNet $scan_enable_port]
 set scan_out_gate AND2x2_ASAP7_75t_L
+
+# point of the core nearest a port's pin
+proc core_point_at {port} {
+  global block
+  set pin [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[[lindex [$block getRows] 0] getSite] getHeight])}]
+  list $x $y
+}
+
+# scan enable split at its port
+# The scan output gates take scan_en from the port, and the scan flops and clock
+# gates from a buffer of their own. On one shared net the output gates became
+# leaves of the whole scan enable tree, 2.2 ns from the port at SS (run-6), and
+# that tree's spread went into the arcs from scan_en to the scan outputs.
+set scan_enable_cells [new_net scan_enable_cells]
+foreach iterm [$scan_enable getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_enable_cells
+}
+set scan_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_enable_buffer]
+[$scan_enable_buffer findITerm A] connect $scan_enable
+[$scan_enable_buffer findITerm Y] connect $scan_enable_cells
+$scan_enable_buffer setLocation {*}[core_point_at $scan_enable_port]
+$scan_enable_buffer setPlacementStatus PLACED
 if {![info exists scan_chain_file]} {
   set scan_chain_file $build_dir/scan_chains.txt
 }
@@ -196,15 +222,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 
   # The chain leaves through an AND with the scan enable, so that scan_out stays
-  # low in functional mode and in reset, as the port states in reset require.
-  set last [lindex $order end]
+  # low in functional mode and in reset, as the port states in reset require. The
+  # gate sits at the port, beside the other output gates.
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
   if {$gate eq "NULL"} {
     error "scan stitch: cannot create scan_out_gate_$chain"
   }
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  $gate setLocation {*}[$last getLocation]
+  $gate setLocation {*}[core_point_at "scan_out\[$chain\]"]
   $gate setPlacementStatus PLACED
   set gated [new_net "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $gated

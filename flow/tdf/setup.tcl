@@ -3,6 +3,10 @@ set build_dir build/tdf
 set report_dir build/tdf/reports
 set asynchronous_inputs {core_rst_n ring_rst_n}
 
+# room for a level above's port buffer on every stream input, read by the functional
+# constraints
+set ::flow_input_margin 50
+
 # synthesis
 set synth_flavour L
 set read_flavours {L R SL}
