@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -27,7 +27,7 @@ clock: $(TDF)/clock.odb
 global-route: $(TDF)/global_route.odb
 route: $(TDF)/route/final.odb
 gds: $(TDF)/final.gds
-views: $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_func.sdc $(VIEWS)/tdf_shift.sdc
+views: $(VIEWS)/tdf.lef $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_SS_early.lib $(VIEWS)/tdf_TT_early.lib $(VIEWS)/tdf_FF_early.lib $(VIEWS)/tdf_func.sdc $(VIEWS)/tdf_shift.sdc
 tdf: gds views
 synth-pair: $(PAIR)/synth.v
 pair: $(PAIR)/final.gds
@@ -106,6 +106,10 @@ $(TDF)/final.gds: $(TDF)/final.odb $(TDF)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TDF)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TDF)/gds.log
 
+# hand-off set, every file from the final database
+handoff: $(TDF)/final.gds views
+	bash scripts/handoff.sh $(TDF) $(VIEWS) build/handoff
+
 # views for the level above
 $(VIEWS)/tdf.lef: $(TDF)/final.odb $(TDF)/views.sig
 	mkdir -p $(VIEWS)
@@ -120,6 +124,12 @@ $(VIEWS)/tdf_func_views.sdc: constraints/tdf_func.sdc
 
 $(VIEWS)/tdf_%.lib: $(TDF)/final.odb $(VIEWS)/tdf_func_views.sdc $(TDF)/views.sig
 	CORNER=$* $(OPENROAD) flow/tdf/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
+
+# early views: the late view with the delay tables written from minimum-capacitance
+# copies of the kit, for the level above's min analysis (read_liberty -min)
+$(VIEWS)/tdf_%_early.lib: $(VIEWS)/tdf_%.lib flow/common/min_cap_liberty.py flow/tdf/early_view.py
+	CORNER=$* EARLY=1 $(OPENROAD) flow/tdf/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*_early.log
+	python3 flow/tdf/early_view.py $< $(VIEWS)/tdf_$*_early_delays.lib $@ tdf_$*_early
 
 # placement views of the block, for the early check of the level above in CI
 early-views: $(TDF)/ci_place.odb $(VIEWS)/tdf_func_views.sdc
@@ -201,13 +211,22 @@ test-check-floorplan: $(PLACED)
 
 # own checks on the routed block; each writes a report under build/tdf/reports
 REPORTS := $(TDF)/reports
-own-checks: check-reset-final check-slvt check-clock-insertion scan-shift check-liberty check-flat-pair
+own-checks: check-reset-final check-slvt check-clock-insertion check-modes scan-shift check-liberty check-flat-pair check-pair-views
 
 # flat timing of the pair, and the block's Liberty views against its flat timing
 check-flat-pair: $(PAIR)/final.odb $(TDF)/final.odb
 	REPORT_DIR=$(PAIR)/reports sta -no_init -exit scripts/flat_timing_pair.tcl
 
-check-liberty: $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_TT.lib $(VIEWS)/tdf_FF.lib $(VIEWS)/tdf_func_views.sdc
+# every register clocked and timed in both modes
+check-modes: $(TDF)/final.odb
+	DATABASE=$< SPEF=$(TDF)/final.spef REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/mode_coverage.tcl
+
+test-check-modes: $(TDF)/final.odb
+	python3 tests/cases/mode_coverage/held_scan_en.py constraints/tdf_shift.sdc $(TDF)/shift_held.sdc
+	! DATABASE=$< SPEF=$(TDF)/final.spef SHIFT_SDC=$(TDF)/shift_held.sdc REPORT_DIR=$(REPORTS)/modes_held $(OPENROAD) scripts/mode_coverage.tcl
+	grep -q '^FAIL shift SS reach' $(REPORTS)/modes_held/mode_coverage.txt
+
+check-liberty: views $(VIEWS)/tdf_func_views.sdc
 	REPORT_DIR=$(REPORTS) sta -no_init -exit scripts/liberty_vs_flat.tcl
 
 test-check-flat-pair: $(PAIR)/final.odb $(TDF)/final.odb
@@ -215,8 +234,32 @@ test-check-flat-pair: $(PAIR)/final.odb $(TDF)/final.odb
 	! REPORT_DIR=$(PAIR)/reports/flat_slow_abutment PAIR_DIR=$(PAIR)/slow_abutment MODES=func CORNERS=SS sta -no_init -exit scripts/flat_timing_pair.tcl
 	grep -q '^FAIL func SS crossing setup' $(PAIR)/reports/flat_slow_abutment/flat_timing_pair.txt
 
+# the pair on the block's Liberty views, with port delays from each instance's mean register arrival
+check-pair-views: $(PAIR)/final.odb views check-clock-insertion
+	sta -no_init -exit scripts/pair_on_views.tcl
+
+test-check-pair-views: $(PAIR)/final.odb $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_SS_early.lib
+	python3 tests/cases/pair_on_views/short_chain_arc.py $(VIEWS) $(PAIR)/short_chain_views SS
+	! REPORT_DIR=$(PAIR)/reports/views_short_chain VIEW_DIR=$(PAIR)/short_chain_views MODES=func CORNERS=SS sta -no_init -exit scripts/pair_on_views.tcl
+	grep -q '^FAIL func SS chain hold' $(PAIR)/reports/views_short_chain/pair_on_views.txt
+
+# static drop of the pair's own grid from the bumps to the instances' M7 pins, with
+# each instance's current spread as the block's last sign-off run spreads it
+BLOCK_SIGNOFF ?= build/signoff/tdf
+
+check-pair-ir: $(PAIR)/final.odb
+	PAIR_DEF=$(PAIR)/final.def BLOCK_VIEWS=$(VIEWS) BLOCK_SIGNOFF=$(BLOCK_SIGNOFF) REPORT_DIR=$(PAIR)/reports \
+	  python3 scripts/pair_ir.py
+
+# one bump left on VSS must read far beyond the limit
+test-check-pair-ir: $(PAIR)/final.odb
+	python3 tests/cases/pair_ir/one_bump.py signoff/tdf_pair.toml $(PAIR)/pair_ir_one_bump.toml VSS
+	! PAIR_DEF=$(PAIR)/final.def BLOCK_VIEWS=$(VIEWS) BLOCK_SIGNOFF=$(BLOCK_SIGNOFF) BUMPS=$(PAIR)/pair_ir_one_bump.toml \
+	  REPORT_DIR=$(PAIR)/reports/pair_ir_one_bump python3 scripts/pair_ir.py
+	grep -Eq '^FAIL VSS pair [0-9.]+ mV [0-9]{2,}\.[0-9]+ % ' $(PAIR)/reports/pair_ir_one_bump/pair_ir.txt
+
 # the edited arc must be the one that fails, since other arcs may fail on good views too
-test-check-liberty: $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_func_views.sdc
+test-check-liberty: $(VIEWS)/tdf_SS.lib $(VIEWS)/tdf_SS_early.lib $(VIEWS)/tdf_func_views.sdc
 	python3 tests/cases/liberty_vs_flat/shift_arc.py $(VIEWS) $(VIEWS)/shifted SS
 	! REPORT_DIR=$(REPORTS)/liberty_shifted VIEW_DIR=$(VIEWS)/shifted CORNERS=SS sta -no_init -exit scripts/liberty_vs_flat.tcl
 	grep -Eq '^  costs_tvalid +setup +core_clk +rise +rise .* over$$' $(REPORTS)/liberty_shifted/liberty_vs_flat.txt
@@ -272,7 +315,9 @@ SIGNOFF_JOBS ?= 8
 # a deciding run records its figures in runs/signoff.csv: make signoff SIGNOFF_RECORD=--record
 SIGNOFF_RECORD ?=
 
+# the pair's drop reads the block's sign-off run, which each run empties first
 signoff: signoff-tdf signoff-pair own-checks check-bumps
+	$(MAKE) check-pair-ir
 
 signoff-tdf: $(TDF)/final.gds $(VIEWS)/tdf_TT.lib
 	signoff run signoff/tdf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tdf

@@ -21,7 +21,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [get_ports {w_costs_tready e_costs_tready w_prefetch_tready e_prefetch_tready w_results_* e_results_*}]
+set_load 10 [get_ports {w_costs_tready e_costs_tready w_prefetch_tready e_prefetch_tready}]
+set_load 10 [get_ports {w_results_tdata* w_results_tvalid w_results_tlast w_results_tuser e_results_tdata* e_results_tvalid e_results_tlast e_results_tuser}]
 set_load 10 [get_ports {w_writeback_tdata* w_writeback_tvalid w_writeback_tlast w_writeback_tuser}]
 set_load 10 [get_ports {e_writeback_tdata* e_writeback_tvalid e_writeback_tlast e_writeback_tuser w_scan_out* e_scan_out*}]
 set_load 4 [get_ports {mv_out_* ring_out_*}]

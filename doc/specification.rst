@@ -510,3 +510,11 @@ Changes after the freeze:
   reached the packer. Synthesis ignores the assertions and drops the unread flag,
   but ABC's mapping follows the order of the elaborated source, so the same flow now
   gives 86,542 cells and 11,136 um2 (run-6) in place of 86,684 and 11,124 um2.
+- The ``tlast`` and ``tuser`` outputs of the result and writeback streams come from
+  flops of their own, reset and cleared while no beat is offered, in place of an AND
+  of the marker flop with ``tvalid``. Reason: the Liberty-against-flat report of
+  run-6 read the SS view's clock-to-output of ``results_tlast`` 39.3 ps above the
+  flat early arrival, against 10 ps, and two flops behind a gate give two
+  arrivals that one table cannot hold. Behaviour at the ports is unchanged, and the
+  block's testbench passes every run on the changed RTL. Synthesis then gives
+  87,880 cells and 11,221 um2 (run-7).

@@ -2,7 +2,7 @@
 # a square grid, VDD and VSS alternating like a checkerboard, and each bump feeds the
 # M9 straps of its net that lie under its pad, at the bump's height.
 set database $::env(DATABASE)
-set bump_pitch 43.2
+source flow/tdf_pair/setup.tcl
 set pad_width 16.0
 set layer M9
 

@@ -47,7 +47,7 @@ if {![info exists ::env(CORNER)]} {
 
   set report [open $report_dir/liberty_vs_flat.txt w]
   puts $report "Liberty views of tdf against flat timing of its layout"
-  puts $report "views $view_dir/tdf_CORNER.lib, layout $block_dir/final.v and final.spef"
+  puts $report "views $view_dir/tdf_CORNER.lib and tdf_CORNER_early.lib, layout $block_dir/final.v and final.spef"
   puts $report "constraints $view_dir/tdf_func_views.sdc, which is constraints/tdf_func.sdc with scan_en left free and without"
   puts $report "the driving cell on the clock ports,"
   puts $report "with the output loads of constraints/tdf_func.sdc"
@@ -58,9 +58,10 @@ if {![info exists ::env(CORNER)]} {
   puts $report "largest of the clock delay plus the hold time less the data delay. The data starts at 0 ps"
   puts $report "behind the BUFx4_ASAP7_75t_R driving cell of the constraints. A clock-to-output arc is the"
   puts $report "arrival at the output after the clock edge. Its table is read at the output's load in the"
-  puts $report "constraints (column load), interpolated on the view's load axis. The view has one"
-  puts $report "clock-to-output table, the late arrival, which the pair uses for hold as well, so it is also"
-  puts $report "compared with the early flat arrival (rows _early)."
+  puts $report "constraints (column load), interpolated on the view's load axis. Each corner has a late"
+  puts $report "view, judged on setup, clock-to-output, combinational and the latest clock sink, and an"
+  puts $report "early view, judged on hold, the early clock-to-output and combinational arrivals (rows"
+  puts $report "_early) and the earliest clock sink, as a level above reads them with -max and -min."
   puts $report ""
   puts $report "The columns liberty, flat and diff are judged: an arc fails when they differ by more than"
   puts $report "[format %.0f $limit] ps, or when only one side has it. The columns pair, flat_ocv and ocv_diff are not"
@@ -118,10 +119,11 @@ source flow/tdf/setup.tcl
 sta::set_thread_count $::env(THREADS)
 
 set view $view_dir/tdf_$corner.lib
+set early_view $view_dir/tdf_${corner}_early.lib
 set view_sdc $view_dir/tdf_func_views.sdc
 set block_sdc constraints/tdf_func.sdc
 set pair_sdc constraints/tdf_pair_func.sdc
-foreach file [list $view $view_sdc $block_sdc $pair_sdc $block_dir/final.v $block_dir/final.spef] {
+foreach file [list $view $early_view $view_sdc $block_sdc $pair_sdc $block_dir/final.v $block_dir/final.spef] {
   if {![file exists $file]} { stop "missing $file" }
 }
 
@@ -218,10 +220,12 @@ proc read_view {file} {
   return [list $arcs $templates $units]
 }
 
-if {[catch {read_view $view} result]} { stop $result }
-lassign $result view_arcs templates units
-if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne {1 fF}} {
-  stop "$view: units [dict get $units time] and [dict get $units capacitance], expected 1ps and 1 fF"
+foreach {side file} [list late $view early $early_view] {
+  if {[catch {read_view $file} result]} { stop $result }
+  lassign $result view_arcs($side) view_templates($side) units
+  if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne {1 fF}} {
+    stop "$file: units [dict get $units time] and [dict get $units capacitance], expected 1ps and 1 fF"
+  }
 }
 
 # flat block
@@ -246,6 +250,10 @@ if {[catch {read_constraints $view_sdc} message]} { stop $message }
 foreach text $block_loads {
   eval $text
 }
+# write_timing_model times the inputs with no load on their ports, and the block's
+# loads are meant for its outputs, but the pattern results_* takes in the input
+# results_tready as well, whose 10 fF slowed its driving cell by 27 ps (run-6)
+set_load 0 [all_inputs]
 set_propagated_clock [all_clocks]
 
 set clock_port {}
@@ -414,58 +422,74 @@ set arc_names {
   min_clock_tree_path {min_clock_tree_path -} max_clock_tree_path {max_clock_tree_path -}
   combinational {combinational -}
 }
-set view_figures {}
-set unmatched {}
-foreach arc $view_arcs {
-  set pin [dict get $arc pin]
-  set type [dict get $arc type]
-  if {![dict exists $arc_names $type]} {
-    lappend unmatched "$pin $type: no flat counterpart for this arc type"
-    continue
-  }
-  lassign [dict get $arc_names $type] name related_edge
-  set related [expr {$name in {min_clock_tree_path max_clock_tree_path} ? $pin : [dict get $arc related]}]
-  dict for {table_kind table} [dict get $arc tables] {
-    set pin_edge [expr {[string match *rise* $table_kind] ? "rise" : "fall"}]
-    set edge $related_edge
-    if {$name in {min_clock_tree_path max_clock_tree_path}} {
-      set negative [expr {[dict exists $arc sense] && [dict get $arc sense] eq "negative_unate"}]
-      set edge [expr {$negative ? ($pin_edge eq "rise" ? "fall" : "rise") : $pin_edge}]
-    }
-    set template [dict get $table template]
-    if {$template eq "scalar"} {
-      set value [lindex [dict get $table values] 0]
-      set where ""
-    } elseif {[dict exists $templates $template variable_1]
-              && [dict get $templates $template variable_1] eq "total_output_net_capacitance"} {
-      set load [load_ff $pin]
-      set value [interpolate [dict get $table index] [dict get $table values] $load]
-      set where [format "%.1f fF" $load]
-    } else {
-      lappend unmatched "$pin $type $table_kind: table $template is not indexed by the output load alone"
+# figures of one view, keyed {pin arc related related_edge pin_edge}
+proc view_figures {arcs templates} {
+  global arc_names
+  upvar 1 unmatched unmatched
+  set figures {}
+  foreach arc $arcs {
+    set pin [dict get $arc pin]
+    set type [dict get $arc type]
+    if {![dict exists $arc_names $type]} {
+      lappend unmatched "$pin $type: no flat counterpart for this arc type"
       continue
     }
-    dict set view_figures [list $pin $name $related $edge $pin_edge] [list $value $where]
+    lassign [dict get $arc_names $type] name related_edge
+    set related [expr {$name in {min_clock_tree_path max_clock_tree_path} ? $pin : [dict get $arc related]}]
+    dict for {table_kind table} [dict get $arc tables] {
+      set pin_edge [expr {[string match *rise* $table_kind] ? "rise" : "fall"}]
+      set edge $related_edge
+      if {$name in {min_clock_tree_path max_clock_tree_path}} {
+        set negative [expr {[dict exists $arc sense] && [dict get $arc sense] eq "negative_unate"}]
+        set edge [expr {$negative ? ($pin_edge eq "rise" ? "fall" : "rise") : $pin_edge}]
+      }
+      set template [dict get $table template]
+      if {$template eq "scalar"} {
+        set value [lindex [dict get $table values] 0]
+        set where ""
+      } elseif {[dict exists $templates $template variable_1]
+                && [dict get $templates $template variable_1] eq "total_output_net_capacitance"} {
+        set load [load_ff $pin]
+        set value [interpolate [dict get $table index] [dict get $table values] $load]
+        set where [format "%.1f fF" $load]
+      } else {
+        lappend unmatched "$pin $type $table_kind: table $template is not indexed by the output load alone"
+        continue
+      }
+      dict set figures [list $pin $name $related $edge $pin_edge] [list $value $where]
+    }
   }
+  return $figures
+}
+
+# The late view serves setup and late arrivals, the early view hold and early
+# arrivals, as a level above reads them (read_liberty -max and -min).
+set checks(late) {setup clock_to_output combinational max_clock_tree_path}
+set checks(early) {hold clock_to_output combinational min_clock_tree_path}
+set unmatched {}
+foreach side {late early} {
+  set view_figures($side) [view_figures $view_arcs($side) $view_templates($side)]
 }
 
 # rows: the view against flat timing without derates, then the view as the pair
 # times it against flat timing with the derates
 set delay_arcs {clock_to_output combinational min_clock_tree_path max_clock_tree_path}
 set rows {}
-dict for {key entry} $view_figures {
-  lassign $key pin name related edge pin_edge
-  lassign $entry value where
-  set checks [list $name]
-  if {$name in {clock_to_output combinational}} { lappend checks ${name}_early }
-  foreach check $checks {
+set compared 0
+foreach side {late early} {
+  dict for {key entry} $view_figures($side) {
+    lassign $key pin name related edge pin_edge
+    if {$name ni $checks($side)} continue
+    incr compared
+    lassign $entry value where
+    set check [expr {$side eq "early" && $name in {clock_to_output combinational} ? "${name}_early" : $name}]
     set derate 1.0
     if {$name in $delay_arcs} {
-      set derate $pair_derate([expr {[string match *early $check] || $name eq "min_clock_tree_path" ? "early" : "late"}])
+      set derate $pair_derate($side)
     }
     set flat_key [lreplace $key 1 1 $check]
     if {![dict exists $flat $flat_key] || ![dict exists $derated $flat_key]} {
-      lappend unmatched "$pin $check $related $edge $pin_edge: in the view, not in flat timing"
+      lappend unmatched "$pin $check $related $edge $pin_edge: in the $side view, not in flat timing"
       continue
     }
     set flat_value [dict get $flat $flat_key]
@@ -477,9 +501,10 @@ dict for {key entry} $view_figures {
 }
 dict for {key value} $flat {
   lassign $key pin check related edge pin_edge
+  set side [expr {[string match *_early $check] || $check in {hold min_clock_tree_path} ? "early" : "late"}]
   set view_key [lreplace $key 1 1 [regsub {_early$} $check ""]]
-  if {![dict exists $view_figures $view_key]} {
-    lappend unmatched "$pin $check $related $edge $pin_edge: in flat timing ([format %.1f $value] ps), not in the view"
+  if {![dict exists $view_figures($side) $view_key]} {
+    lappend unmatched "$pin $check $related $edge $pin_edge: in flat timing ([format %.1f $value] ps), not in the $side view"
   }
 }
 
@@ -488,7 +513,7 @@ set rows [lsort -real -decreasing -index 0 [lmap row $rows { list [expr {abs([li
 set failed 0
 set worst 0.0
 set worst_derated 0.0
-line "corner $corner, view $view, [dict size $view_figures] arcs"
+line "corner $corner, views $view and $early_view, $compared arcs"
 line [format "  pair derates: %s early, %s late" $pair_derate(early) $pair_derate(late)]
 line [format "  %-24s %-22s %-9s %-4s %-4s %9s %9s %8s %9s %9s %8s  %s" \
   pin arc related edge pin liberty flat diff pair flat_ocv ocv_diff load]

@@ -36,7 +36,10 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set top_strap_width 1.6
 set top_strap_pitch 10.8
-set bump_pitch 43.2
+# Bumps every 43.2 um left the pair's own grid at 2.46 % of drop on VDD (run-6, own
+# check), against its share of 1.2 %, with the worst points over the banks about
+# 36 um from a bump. Half the pitch, twice the top strap pitch, reads 0.81 %.
+set bump_pitch 21.6
 
 # placement and routing
 set signal_layers M2-M7

@@ -13,6 +13,7 @@ shift = 20.0
 
 target.mkdir(parents=True, exist_ok=True)
 shutil.copy(source / "tdf_func_views.sdc", target / "tdf_func_views.sdc")
+shutil.copy(source / f"tdf_{corner}_early.lib", target / f"tdf_{corner}_early.lib")
 lines = (source / f"tdf_{corner}.lib").read_text().split("\n")
 
 # the rise_constraint of the setup arc in the pin's group
