@@ -66,7 +66,8 @@
       "+test=vectors",
       "+test=resets +seed=3",
       "+test=config",
-      "+test=ring"
+      "+test=ring",
+      "+test=offset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -169,9 +169,11 @@ class Case:
     clamped: int = 0
 
 
-def run_group(seed, names, configs, frames, motion, chained):
+def run_group(seed, names, configs, frames, motion, chained, shared_inputs=False):
     """Instances of one frame sequence that share the scene, the chain and, where their
-    tiles meet, the prior records."""
+    tiles meet, the prior records. With shared_inputs every configuration is given the
+    cost and prefetch beats of the first one's stripe, so that the cases differ only in
+    how the design places the same beats."""
     rng = random.Random(seed)
     height = configs[0].frame_height
     frame_width = configs[0].frame_width
@@ -219,7 +221,8 @@ def run_group(seed, names, configs, frames, motion, chained):
 
         for index, case in enumerate(cases):
             config = case.config
-            origin = config.stripe_offset // 4
+            source = configs[0] if shared_inputs else config
+            origin = source.stripe_offset // 4
             prior = [[synthetic[tile_row, origin + tile_column]
                       for tile_column in range(config.stripe_width // 4)]
                      for tile_row in range(height // 4)]
@@ -231,7 +234,7 @@ def run_group(seed, names, configs, frames, motion, chained):
                 data = 0
                 for lane in range(model.LANES):
                     column, row = model.site_of_beat(tile_column, step, lane, tile_row)
-                    lane_costs = costs[frame][row][column + config.stripe_offset - first_column]
+                    lane_costs = costs[frame][row][column + source.stripe_offset - first_column]
                     data |= lane_costs << (model.LANE_BITS * lane)
                 beats.append((data, user, last))
 
@@ -273,7 +276,7 @@ def write_case(directory, case, frames):
     write_lines(folder / "writeback.hex", [stream_line(beat, 64) for beat in case.writeback])
 
 
-def frame_cases():
+def frame_cases(chosen=None):
     def config(offset, width, frame_width, height, noise_meas, noise_proc):
         return model.Config(offset, width, frame_width, height, noise_meas, noise_proc)
 
@@ -297,8 +300,52 @@ def frame_cases():
         (107, ["east"], [config(5728, 1984, 7680, 16, 0x0280, 0x0020)], 2,
          Motion(horizontal=32, horizontal_bias=40, large_rate=0.05, stripe_edges=True), True),
     ]
+
+    def wanted(names):
+        return chosen is None or any(name in chosen for name in names)
+
     for seed, names, configs, frames, motion, chained in groups:
-        yield frames, run_group(seed, names, configs, frames, motion, chained)
+        if wanted(names):
+            yield frames, run_group(seed, names, configs, frames, motion, chained)
+
+    # pairs of neighbouring stripes, each instance with its own noise registers
+    steady = Motion(clamp_rate=0.0)
+    pairs = [
+        (201, ["pair_work_west", "pair_work_east"], [config(-32, 96, 7680, 32, 0x0600, 0x0030),
+                                                     config(0, 96, 7680, 32, 0xF3C5, 0x0012)], 2,
+         Motion(large_rate=0.1), True),
+        (202, ["pair_stalls_west", "pair_stalls_east"], [config(640, 96, 7680, 32, 0x0400, 0x0010),
+                                                         config(672, 96, 7680, 32, 0x0150, 0x0200)], 3,
+         plain, True),
+        (203, ["pair_small_west", "pair_small_east"], [config(1888, 96, 7680, 32, 0x0200, 0x0060),
+                                                       config(1920, 96, 7680, 32, 0x0900, 0x0008)], 2,
+         Motion(large_rate=0.15, stripe_edges=True, vertical_sweep=sweep), True),
+        (204, ["pair_outer_west", "pair_outer_east"], [config(-32, 128, 64, 32, 0x0018, 0x0004),
+                                                       config(-16, 128, 64, 32, 0x0070, 0x0022)], 2,
+         Motion(large_rate=0.1, stripe_edges=True), True),
+        (205, ["pair_edge_west", "pair_edge_east"], [config(3808, 1984, 7680, 16, 0x0280, 0x0020),
+                                                     config(5728, 1984, 7680, 16, 0x9A00, 0x0050)], 2,
+         Motion(horizontal=32, horizontal_bias=40, large_rate=0.05, stripe_edges=True), True),
+        (206, ["pair_upward_west", "pair_upward_east"], [config(2880, 96, 7680, 32, 0x0300, 0x0020),
+                                                         config(2912, 96, 7680, 32, 0x0A00, 0x0040)], 2,
+         Motion(fixed_vertical=-10), True),
+        (207, ["pair_reset_west", "pair_reset_east", "pair_noise_west", "pair_noise_east"],
+         [config(3808, 96, 7680, 32, 0x0400, 0x0010), config(3840, 96, 7680, 32, 0x0400, 0x0010),
+          config(3808, 96, 7680, 32, 0x0120, 0x0180), config(3840, 96, 7680, 32, 0xC1F0, 0x0240)], 3,
+         plain, False),
+        (208, ["pair_wide_west", "pair_wide_east"], [config(-32, 1984, 7680, 16, 0x0400, 0x0010),
+                                                     config(1888, 1984, 7680, 16, 0xE000, 0x0018)], 2,
+         Motion(large_rate=0.03), True),
+    ]
+    for seed, names, configs, frames, motion, chained in pairs:
+        if wanted(names):
+            yield frames, run_group(seed, names, configs, frames, motion, chained)
+
+    # one stripe's beats placed at two offsets, for an offset written between frames
+    if wanted(["offset_a", "offset_b"]):
+        yield 3, run_group(209, ["offset_a", "offset_b"], [config(3808, 96, 7680, 32, 0x0400, 0x0010),
+                                                           config(3840, 96, 7680, 32, 0x0400, 0x0010)],
+                           3, steady, False, shared_inputs=True)
 
 
 # unit vectors
@@ -548,17 +595,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--units-only", action="store_true")
+    parser.add_argument("--cases", help="comma-separated case names to write, default all")
     arguments = parser.parse_args()
+    chosen = set(arguments.cases.split(",")) if arguments.cases else None
 
     for seed, (name, generate, note) in enumerate(UNITS, start=1):
+        if chosen is not None:
+            break
         lines = generate(random.Random(seed), 2000)
         write_lines(arguments.output / "units" / f"{name}.hex", lines, note)
         print(f"units/{name}.hex {len(lines)} vectors")
     if arguments.units_only:
         return
 
-    for frames, cases in frame_cases():
+    for frames, cases in frame_cases(chosen):
         for case in cases:
+            if chosen is not None and case.name not in chosen:
+                continue
             write_case(arguments.output, case, frames)
             print(f"{case.name}: {len(case.costs)} cost beats, {len(case.prefetch)} prefetch beats, "
                   f"{len(case.chain)} chain words, {len(case.writeback)} writeback beats, "

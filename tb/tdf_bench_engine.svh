@@ -41,15 +41,20 @@
 
     int figure_frame_id = -1;
     int figure_window = 10000;
-    longint figure_start = -1;
-    int figure_count = 0;
+    longint figure_start [SIDES];
+    int figure_count [SIDES];
 
     function automatic void finish_run();
         if (figure_frame_id >= 0) begin
-            if (figure_start < 0 || cycle < figure_start + figure_window)
-                fail("throughput window was not completed");
-            else
-                $display("FIGURE sites_per_kcycle %0d", 2 * figure_count * 1000 / figure_window);
+            for (int side = 0; side < SIDES; side++) begin
+                if (figure_start[side] < 0 || cycle < figure_start[side] + figure_window)
+                    fail($sformatf("side %0d: throughput window was not completed", side));
+                else if (figure_count[side] != figure_window)
+                    fail($sformatf("side %0d: %0d results in a window of %0d cycles in which nothing holds the entry, expected one a cycle (the receiver takes a beat in every cycle when nothing holds it)",
+                                   side, figure_count[side], figure_window));
+            end
+            if (figure_start[0] >= 0)
+                $display("FIGURE sites_per_kcycle %0d", 2 * figure_count[0] * 1000 / figure_window);
         end
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0)
@@ -117,9 +122,18 @@
 
     int cost_wait_prefetch = 0;
     longint cost_wait_cycle = -1;
-    int cost_gap = 0;
-    int prefetch_gap = 0;
+    int cost_gap [SIDES];
+    int prefetch_gap [SIDES];
     int chain_gap = 0;
+
+    // holds that a run sets and clears: every cost source stops at a session beat, a prefetch
+    // source at a prefetch beat of its session
+    longint cost_hold = -1;
+    longint prefetch_stop [SIDES];
+
+    // writeback_tready held low from the moment the next record is at a given place in its tile row
+    int writeback_hold_place [SIDES];
+    bit writeback_held [SIDES];
 
     // late prefetch: the source stops at a beat until the costs have stalled at a given beat
     longint prefetch_hold_at [QUEUE_SIDES][$];
@@ -133,13 +147,14 @@
     longint stall_cycle [SIDES];
     longint writeback_latency = -1;
 
-    int results_ready_percent = 100;
-    int writeback_ready_percent = 100;
+    // handshake pattern of each side
+    int results_ready_percent [SIDES];
+    int writeback_ready_percent [SIDES];
     bit writeback_pauses = 0;
-    bit writeback_paused = 0;
-    int writeback_phase = 0;
-    longint drop_start [$];
-    longint drop_end [$];
+    bit writeback_paused [SIDES];
+    int writeback_phase [SIDES];
+    longint drop_start [QUEUE_SIDES][$];
+    longint drop_end [QUEUE_SIDES][$];
     bit upward_drops = 0;
     int drop_count = 0;
 
@@ -159,6 +174,15 @@
     int chain_late_delay = 20;
     int chain_mode [int];
     longint chain_row_done [int];
+    bit chain_freeze [int];
+    int chain_hold_row = -1;
+    int chain_stale = 0;
+    int chain_stale_sent = 0;
+
+    // an early block row whose in-range words are sent again and again while its bank is in use
+    int flood_row = -1;
+    int flood_words = 0;
+    int flood_next = 0;
     logic mv_in_valid_history [2];
     logic [31:0] mv_in_data_history [2];
 
@@ -168,6 +192,32 @@
 
     function automatic int mask_slot(int mask);
         return mask[0] ? 0 : 1;
+    endfunction
+
+    function automatic void pattern(int side, int results, int writeback, int costs, int prefetch);
+        if (side >= SIDES)
+            return;
+        results_ready_percent[side] = results;
+        writeback_ready_percent[side] = writeback;
+        cost_gap[side] = costs;
+        prefetch_gap[side] = prefetch;
+    endfunction
+
+    function automatic void steady();
+        for (int side = 0; side < SIDES; side++)
+            pattern(side, 100, 100, 0, 0);
+    endfunction
+
+    function automatic int saturated(int count);
+        return count > 65535 ? 65535 : count;
+    endfunction
+
+    // own in-frame block columns of a side, from its geometry registers
+    function automatic bit owns_column(int side, int column);
+        int offset = int'($signed(register_value(side, 0, 0))) / 16;
+        int width = int'(register_value(side, 0, 1)) / 16;
+        int frame = int'(register_value(side, 0, 2)) / 16;
+        return column >= 0 && column < frame && column >= offset && column < offset + width;
     endfunction
 
     function automatic string position(int beat);
@@ -185,6 +235,11 @@
             cost_stall_cycles[side] = 0;
             prefetch_hold_at[side].delete();
             prefetch_release_beat[side].delete();
+            prefetch_stop[side] = -1;
+            writeback_hold_place[side] = -1;
+            writeback_held[side] = 0;
+            drop_start[side].delete();
+            drop_end[side].delete();
 
             // a source that runs on keeps the rest of its frame, which the design discards
             if (cost_runs_on && cost_plan[side].size() > 0 && cost_plan[side][0].next > 0) begin
@@ -217,10 +272,13 @@
         session_active = 0;
         chain_ready = 0;
         chain_active_row = -1;
+        chain_stale_sent = 0;
+        chain_hold_row = -1;
+        cost_hold = -1;
+        flood_row = -1;
+        flood_words = 0;
         mv_in_valid = 0;
         mv_in_data = 0;
-        drop_start.delete();
-        drop_end.delete();
     endfunction
 
     function automatic void drive_random_core();
@@ -245,27 +303,32 @@
 
     function automatic void drive_ready(int side);
         bit ready = 1;
-        if (results_ready_percent < 100)
-            ready = chance(results_ready_percent);
-        while (drop_end.size() > 0 && cycle >= drop_end[0]) begin
-            void'(drop_start.pop_front());
-            void'(drop_end.pop_front());
+        if (results_ready_percent[side] < 100)
+            ready = chance(results_ready_percent[side]);
+        while (drop_end[side].size() > 0 && cycle >= drop_end[side][0]) begin
+            void'(drop_start[side].pop_front());
+            void'(drop_end[side].pop_front());
         end
-        if (drop_start.size() > 0 && cycle >= drop_start[0])
+        if (drop_start[side].size() > 0 && cycle >= drop_start[side][0])
             ready = 0;
         results_tready[side] = ready;
 
         ready = 1;
         if (writeback_pauses) begin
-            if (writeback_phase == 0) begin
-                writeback_paused = !writeback_paused;
-                writeback_phase = writeback_paused ? 100 + $urandom % 300 : 200 + $urandom % 400;
+            if (writeback_phase[side] == 0) begin
+                writeback_paused[side] = !writeback_paused[side];
+                writeback_phase[side] = writeback_paused[side] ? 100 + $urandom % 300 : 200 + $urandom % 400;
             end
-            writeback_phase--;
-            ready = !writeback_paused;
-        end else if (writeback_ready_percent < 100) begin
-            ready = chance(writeback_ready_percent);
+            writeback_phase[side]--;
+            ready = !writeback_paused[side];
+        end else if (writeback_ready_percent[side] < 100) begin
+            ready = chance(writeback_ready_percent[side]);
         end
+        if (writeback_hold_place[side] >= 0 && !writeback_held[side] && !writeback_tvalid[side] && writeback_queue[side].size() > 0
+                && writeback_queue[side][0].beat % writeback_per_row == writeback_hold_place[side])
+            writeback_held[side] = 1;
+        if (writeback_held[side])
+            ready = 0;
         writeback_tready[side] = ready;
     endfunction
 
@@ -328,8 +391,8 @@
         if (upward_drops && step == 7 && tile_column == tile_columns - 1 && tile_row % 2 == 0 && tile_row >= 2) begin
             int delay = drop_count % 12;
             int length = 1 + (drop_count / 12) % 3;
-            drop_start.push_back(cycle + delay);
-            drop_end.push_back(cycle + delay + length);
+            drop_start[side].push_back(cycle + delay);
+            drop_end[side].push_back(cycle + delay + length);
             drop_count++;
         end
     endfunction
@@ -353,7 +416,9 @@
                     cost_wait_cycle = cycle + 16;
                 allowed = cycle >= cost_wait_cycle;
             end
-            if (allowed && !chance(cost_gap)) begin
+            if (allowed && !segment.discard && cost_hold >= 0 && session_accepted[side] >= cost_hold)
+                allowed = 0;
+            if (allowed && !chance(cost_gap[side])) begin
                 logic [275:0] word = cost_word(side, instance_frame[segment.frame_id] * beats_per_frame + segment.next);
                 int flip = 0;
                 if (!segment.discard && cost_flip.exists(session_accepted[side]))
@@ -400,7 +465,9 @@
             if (allowed && !segment.discard && prefetch_hold_at[side].size() > 0
                     && prefetch_accepted[side] == prefetch_hold_at[side][0])
                 allowed = 0;
-            if (allowed && !chance(prefetch_gap)) begin
+            if (allowed && !segment.discard && prefetch_stop[side] >= 0 && prefetch_accepted[side] >= prefetch_stop[side])
+                allowed = 0;
+            if (allowed && !chance(prefetch_gap[side])) begin
                 logic [67:0] word = prefetch_word(side, segment.frame_id * prefetch_per_frame + segment.next);
                 prefetch_tdata[side] = word[63:0];
                 prefetch_tuser[side] = word[64];
@@ -425,9 +492,63 @@
         return least;
     endfunction
 
-    function automatic logic [29:0] row_word(int row, int word);
+    function automatic logic [31:0] chain_word(int row, int word);
         int frame = instance_frame[session_instances[row / block_rows]];
-        return chain_memory[(frame * block_rows + row % block_rows) * words_per_row + word][29:0];
+        return chain_memory[(frame * block_rows + row % block_rows) * words_per_row + word][31:0];
+    endfunction
+
+    function automatic logic [29:0] row_word(int row, int word);
+        return chain_word(row, word)[29:0];
+    endfunction
+
+    function automatic bit in_window(logic [31:0] word);
+        logic signed [8:0] vertical = word[17:9];
+        return vertical >= -10 && vertical <= 9;
+    endfunction
+
+    function automatic void send_word(logic [31:0] word, bit early);
+        mv_in_valid = 1;
+        mv_in_data = word;
+        for (int side = 0; side < SIDES; side++) begin
+            if (!owns_column(side, word[8:0]))
+                continue;
+            if (early)
+                overrun_expected[side]++;
+            if (!in_window(word)) begin
+                if (early)
+                    clamped_dropped[side]++;
+                else
+                    clamped_expected[side]++;
+            end
+        end
+    endfunction
+
+    // words of another block row after a core reset, before the frame-start word. the first one
+    // opens a row, and none carries the frame-start flag or a vector that the capture would clamp.
+    function automatic void send_stale_word();
+        logic [31:0] word = chain_memory[(chain_stale_sent + 1) % (frames * block_rows * words_per_row)][31:0];
+        word[30] = 0;
+        word[31] = chain_stale_sent == 0;
+        word[17:9] = 9'(chain_stale_sent % 20 - 10);
+        mv_in_valid = 1;
+        mv_in_data = word;
+        chain_stale_sent++;
+    endfunction
+
+    function automatic void send_flood_word();
+        for (int tries = 0; tries < words_per_row; tries++) begin
+            logic [31:0] word = chain_word(flood_row, 1 + flood_next % (words_per_row - 1));
+            flood_next++;
+            if (in_window(word)) begin
+                word[31:30] = 0;
+                send_word(word, 1);
+                flood_words--;
+                last_progress = cycle;
+                return;
+            end
+        end
+        fail($sformatf("bench error: block row %0d has no vector inside the window to send again", flood_row));
+        flood_words = 0;
     endfunction
 
     function automatic void drive_chain();
@@ -435,6 +556,11 @@
         mv_in_data = 0;
         if (!session_active || !chain_ready)
             return;
+
+        if (chain_stale_sent < chain_stale) begin
+            send_stale_word();
+            return;
+        end
 
         if (chain_active_row < 0 && chain_next_row < session_rows) begin
             int row = chain_next_row;
@@ -453,6 +579,8 @@
                 end
                 default: open = accepted >= longint'(row - 2) * beats_per_block_row + 1;
             endcase
+            if (row == chain_hold_row)
+                open = 0;
             if (open && mode == 2) begin
                 for (int word = 0; word < words_per_row; word++)
                     if (row_word(row, word) != row_word(row - 2, word))
@@ -462,39 +590,42 @@
                 chain_active_row = row;
                 chain_word_next = 0;
                 chain_late_wait = -1;
+                if (chain_freeze.exists(row))
+                    for (int side = 0; side < SIDES; side++) begin
+                        drop_start[side].push_back(cycle);
+                        drop_end[side].push_back(cycle + words_per_row + 12);
+                    end
             end
+        end
+
+        if (chain_active_row >= 0 && chain_word_next == words_per_row) begin
+            if (chain_active_row == flood_row) begin
+                if (flood_words > 0)
+                    send_flood_word();
+                return;
+            end
+            finish_chain_row();
+            return;
         end
 
         if (chain_active_row >= 0 && !chance(chain_gap)) begin
             int row = chain_active_row;
-            int frame = instance_frame[session_instances[row / block_rows]];
-            int address = (frame * block_rows + row % block_rows) * words_per_row + chain_word_next;
-            logic [31:0] word = chain_memory[address][31:0];
-            logic signed [8:0] vertical = word[17:9];
             bit early = chain_mode.exists(row) && chain_mode[row] == 2;
-            mv_in_valid = 1;
-            mv_in_data = word;
-            for (int side = 0; side < SIDES; side++) begin
-                if (early)
-                    overrun_expected[side]++;
-                if (vertical < -10 || vertical > 9) begin
-                    if (early)
-                        clamped_dropped[side]++;
-                    else
-                        clamped_expected[side]++;
-                end
-            end
+            send_word(chain_word(row, chain_word_next), early);
             chain_word_next++;
             if (trace_core && chain_word_next == 1)
                 $display("cycle %0d: first vector word of block row %0d (session), cost beats accepted %0d", cycle, row, least_accepted());
-            if (chain_word_next == words_per_row) begin
-                if (trace_core)
-                    $display("cycle %0d: last vector word of block row %0d (session)", cycle, row);
-                chain_row_done[row] = cycle;
-                chain_active_row = -1;
-                chain_next_row++;
-            end
+            if (chain_word_next == words_per_row && row != flood_row)
+                finish_chain_row();
         end
+    endfunction
+
+    function automatic void finish_chain_row();
+        if (trace_core)
+            $display("cycle %0d: last vector word of block row %0d (session)", cycle, chain_active_row);
+        chain_row_done[chain_active_row] = cycle;
+        chain_active_row = -1;
+        chain_next_row++;
     endfunction
 
     function automatic void check_results(int side);
@@ -522,11 +653,11 @@
                 if (ready_low_cycle[side] < entry.cycle - 1 && cycle != entry.cycle + LATENCY)
                     fail($sformatf("side %0d: result of frame %0d beat %0d left %0d cycles after its cost beat with results_tready high from the cycle before it on, expected %0d",
                                    side, frame, entry.beat, cycle - entry.cycle, LATENCY));
-                if (figure_frame_id == entry.frame_id && entry.beat == beats_per_tile_row && side == 0)
-                    figure_start = cycle;
+                if (figure_frame_id == entry.frame_id && entry.beat == beats_per_tile_row)
+                    figure_start[side] = cycle;
             end
-            if (figure_start >= 0 && cycle < figure_start + figure_window && side == 0)
-                figure_count++;
+            if (figure_start[side] >= 0 && cycle < figure_start[side] + figure_window)
+                figure_count[side]++;
         end
 
         if (result_queue[side].size() > 0 && !result_queue[side][0].reported) begin
@@ -585,6 +716,12 @@
         if (quiet && (costs_tready[side] || prefetch_tready[side] || results_tvalid[side] || writeback_tvalid[side] || scan_out[side] != 0))
             fail($sformatf("side %0d: in core reset costs_tready %b prefetch_tready %b results_tvalid %b writeback_tvalid %b scan_out %h, all must be 0",
                            side, costs_tready[side], prefetch_tready[side], results_tvalid[side], writeback_tvalid[side], scan_out[side]));
+        if (checking && (quiet || core_reset_edges == 0)) begin
+            if (!results_tvalid[side] && (results_tlast[side] || results_tuser[side]))
+                fail($sformatf("side %0d: results_tlast %b results_tuser %b while results_tvalid is 0, both must read 0", side, results_tlast[side], results_tuser[side]));
+            if (!writeback_tvalid[side] && (writeback_tlast[side] || writeback_tuser[side]))
+                fail($sformatf("side %0d: writeback_tlast %b writeback_tuser %b while writeback_tvalid is 0, both must read 0", side, writeback_tlast[side], writeback_tuser[side]));
+        end
         if (checking && core_reset_edges == 0) begin
             if (held_result_valid[side] && (!results_tvalid[side] || held_result[side] != {results_tlast[side], results_tuser[side], results_tdata[side]}))
                 fail($sformatf("side %0d: results_tvalid %b data %h changed while waiting for results_tready (stream rule)", side, results_tvalid[side], results_tdata[side]));
@@ -896,23 +1033,63 @@
         end
     endtask
 
+    // One process sends every ring packet and collects its response. Call sites only queue a
+    // packet and wait, because Verilator inlines each call of a waiting task into the run's
+    // coroutine, and a coroutine that large takes many minutes to compile.
+    typedef struct {
+        logic [7:0] header;
+        logic [15:0] value;
+        int gap;
+        logic [7:0] reply;
+    } ring_job_t;
+
+    ring_job_t ring_jobs [$];
+    logic [15:0] ring_results [int];
+    int ring_jobs_queued = 0;
+    int ring_jobs_done = 0;
+    event ring_job_queued;
+    event ring_job_done;
+
+    initial forever begin
+        ring_job_t job;
+        logic [15:0] value;
+        while (ring_jobs.size() == 0)
+            @(ring_job_queued);
+        job = ring_jobs[0];
+        ring_responses.delete();
+        ring_send(job.header, job.value, job.gap);
+        ring_response(job.reply, value);
+        ring_results[ring_jobs_done] = value;
+        void'(ring_jobs.pop_front());
+        ring_jobs_done++;
+        -> ring_job_done;
+    end
+
+    task automatic ring_packet(logic [7:0] header, logic [15:0] value, int gap, logic [7:0] reply, output logic [15:0] returned);
+        int ticket = ring_jobs_queued;
+        ring_job_t job;
+        job.header = header;
+        job.value = value;
+        job.gap = gap;
+        job.reply = reply;
+        ring_jobs_queued++;
+        ring_jobs.push_back(job);
+        -> ring_job_queued;
+        while (ring_jobs_done <= ticket)
+            @(ring_job_done);
+        returned = ring_results[ticket];
+        ring_results.delete(ticket);
+    endtask
+
     task automatic ring_write(int hop, int address, logic [15:0] value, int gap = 0);
         logic [15:0] returned;
-        ring_responses.delete();
-        ring_send({2'b01, 2'(hop), 4'(address)}, value, gap);
-        if (hop < NODES)
-            ring_response({4'b1100, 4'(address)}, returned);
-        else
-            ring_response({2'b01, 2'(hop - NODES), 4'(address)}, returned);
+        ring_packet({2'b01, 2'(hop), 4'(address)}, value, gap,
+                    hop < NODES ? {4'b1100, 4'(address)} : {2'b01, 2'(hop - NODES), 4'(address)}, returned);
     endtask
 
     task automatic ring_read(int hop, int address, output logic [15:0] value, input int gap = 0);
-        ring_responses.delete();
-        ring_send({2'b10, 2'(hop), 4'(address)}, 16'h0000, gap);
-        if (hop < NODES)
-            ring_response({4'b1100, 4'(address)}, value);
-        else
-            ring_response({2'b10, 2'(hop - NODES), 4'(address)}, value);
+        ring_packet({2'b10, 2'(hop), 4'(address)}, 16'h0000, gap,
+                    hop < NODES ? {4'b1100, 4'(address)} : {2'b10, 2'(hop - NODES), 4'(address)}, value);
     endtask
 
     task automatic configure(int slot, int first = 0, int last = 5);
@@ -926,17 +1103,18 @@
         ring_cycles(30);
         for (int side = 0; side < SIDES; side++) begin
             ring_read(side, 8, value);
-            if (value != clamped_expected[side] && value != clamped_expected[side] + clamped_dropped[side])
-                fail($sformatf("%s: side %0d STAT_CLAMPED reads %0d, expected %0d", label, side, value, clamped_expected[side]));
+            if (value != saturated(clamped_expected[side]) && value != saturated(clamped_expected[side] + clamped_dropped[side]))
+                fail($sformatf("%s: side %0d STAT_CLAMPED reads %0d, expected %0d", label, side, value, saturated(clamped_expected[side])));
             ring_read(side, 9, value);
-            if (value != overrun_expected[side])
-                fail($sformatf("%s: side %0d STAT_OVERRUN reads %0d, expected %0d", label, side, value, overrun_expected[side]));
+            if (value != saturated(overrun_expected[side]))
+                fail($sformatf("%s: side %0d STAT_OVERRUN reads %0d, expected %0d (%0d words dropped, 16-bit count that stops at 65,535)",
+                               label, side, value, saturated(overrun_expected[side]), overrun_expected[side]));
             ring_read(side, 10, value);
-            if (underrun_known && value != underrun_expected[side])
-                fail($sformatf("%s: side %0d STAT_UNDERRUN reads %0d, expected %0d", label, side, value, underrun_expected[side]));
+            if (underrun_known && value != saturated(underrun_expected[side]))
+                fail($sformatf("%s: side %0d STAT_UNDERRUN reads %0d, expected %0d", label, side, value, saturated(underrun_expected[side])));
             ring_read(side, 11, value);
-            if (value != framing_expected[side])
-                fail($sformatf("%s: side %0d STAT_FRAMING reads %0d, expected %0d", label, side, value, framing_expected[side]));
+            if (value != saturated(framing_expected[side]))
+                fail($sformatf("%s: side %0d STAT_FRAMING reads %0d, expected %0d", label, side, value, saturated(framing_expected[side])));
         end
     endtask
 
@@ -973,6 +1151,8 @@
         chain_late_wait = -1;
         chain_mode.delete();
         chain_row_done.delete();
+        chain_freeze.delete();
+        flood_next = 0;
         last_progress = cycle;
         session_active = 1;
     endtask
@@ -1063,3 +1243,30 @@
         configure(slot);
         ring_cycles(30);
     endtask
+
+    function automatic void init_sides();
+        for (int side = 0; side < SIDES; side++) begin
+            costs_tvalid[side] = 0;
+            prefetch_tvalid[side] = 0;
+            results_tready[side] = 0;
+            writeback_tready[side] = 0;
+            scan_in[side] = 0;
+            cost_moved[side] = 0;
+            prefetch_moved[side] = 0;
+            ready_count[side] = 0;
+            ready_low_cycle[side] = 0;
+            stall_cycle[side] = 0;
+            session_accepted[side] = 0;
+            prefetch_accepted[side] = 0;
+            held_result_valid[side] = 0;
+            held_writeback_valid[side] = 0;
+            prefetch_stop[side] = -1;
+            writeback_hold_place[side] = -1;
+            writeback_held[side] = 0;
+            figure_start[side] = -1;
+            figure_count[side] = 0;
+            writeback_paused[side] = 0;
+            writeback_phase[side] = 0;
+        end
+        steady();
+    endfunction

@@ -14,6 +14,11 @@ module tdf_tb;
     localparam int LATENCY_BOUND = 40;
     localparam int RESET_SETTLE = 3;
     localparam int MAX_REPORTED = 100000;
+    localparam int RING_SWEEP = 40;
+    localparam int CORE_SWEEP = 48;
+    localparam int DOUBLE_SWEEP = 12;
+    localparam bit OVERRUN_FLOOD = 1;
+    localparam bit DEFAULT_RELOAD = 1;
 
     // clocks and resets
 
@@ -215,8 +220,9 @@ module tdf_tb;
                 writeback_memory_b[item] = '1;
             $readmemh({folder, "results.hex"}, result_memory_b);
             $readmemh({folder, "writeback.hex"}, writeback_memory_b);
+            // the second slot may place the same beats at another stripe offset
             for (int item = 0; item < 10; item++)
-                if (meta[item] != meta_a[item]) begin
+                if (item != 6 && meta[item] != meta_a[item]) begin
                     $display("BENCH FAIL case %s: geometry differs from the first case of the run", name);
                     errors++;
                     finish_run();
@@ -233,503 +239,30 @@ module tdf_tb;
             writeback_memory_b[item] = writeback_memory_a[item];
     endtask
 
-    // runs
-
-    task automatic run_workload();
-        load_case("workload", 0);
-        copy_slot();
-        bring_up(0);
-        start_session('{0, 1, 2}, 1, two_pairs());
-        figure_frame_id = session_instances[1];
-        finish_session("workload");
-        check_status("workload");
-    endtask
-
-    task automatic run_stalls();
-        load_case("reset", 0);
-        copy_slot();
-        bring_up(0);
-
-        // writeback pauses and a late prefetch, results_tready high
-        writeback_pauses = 1;
-        start_session('{0, 1, 2}, 1, two_pairs());
-        for (int side = 0; side < SIDES; side++) begin
-            prefetch_hold_at[side].push_back(2 * 2 * stripe_width / 8);
-            prefetch_release_beat[side].push_back(3 * beats_per_tile_row);
-            prefetch_hold_at[side].push_back(prefetch_per_frame + 3 * 2 * stripe_width / 8);
-            prefetch_release_beat[side].push_back(beats_per_frame + 5 * beats_per_tile_row);
-        end
-        finish_session("stalls with writeback pauses and a late prefetch");
-        writeback_pauses = 0;
-        for (int side = 0; side < SIDES; side++)
-            if (prefetch_hold_at[side].size() > 0)
-                fail("bench error: a late-prefetch hold was never released");
-        check_status("stalls, late prefetch");
-
-        // everything random
-        results_ready_percent = 60;
-        writeback_ready_percent = 70;
-        cost_gap = 20;
-        prefetch_gap = 20;
-        chain_gap = 30;
-        start_session('{2, 0, 1}, 1);
-        finish_session("stalls with random handshakes");
-        check_status("stalls, random handshakes", 0);
-    endtask
-
-    task automatic run_small();
-        load_case("small", 0);
-        copy_slot();
-        bring_up(0);
-        results_ready_percent = 85;
-        cost_gap = 10;
-        chain_gap = 20;
-        start_session('{0, 1}, 1, two_pairs());
-        finish_session("small");
-        check_status("small");
-    endtask
-
-    task automatic run_outer();
-        load_case("outer", 0);
-        copy_slot();
-        bring_up(0);
-        chain_gap = 40;
-        start_session('{0, 1}, 1, two_pairs());
-        finish_session("outer first pass");
-        results_ready_percent = 70;
-        cost_gap = 10;
-        start_session('{1, 0}, 1, two_pairs());
-        finish_session("outer second pass");
-        check_status("outer");
-
-        // a full-width stripe whose east overlap lies outside the frame, configured between frames
-        load_case("east", 0);
-        copy_slot();
-        results_ready_percent = 100;
-        cost_gap = 0;
-        chain_gap = 20;
-        configure(0);
-        ring_cycles(30);
-        start_session('{0, 1}, 1, two_pairs());
-        finish_session("east");
-        check_status("east");
-    endtask
-
-    task automatic run_upward();
-        load_case("upward", 0);
-        copy_slot();
-        bring_up(0);
-        upward_drops = 1;
-        start_session('{0, 1, 0, 1}, 1, two_pairs());
-        finish_session("upward");
-        if (drop_count != 12)
-            fail($sformatf("bench error: %0d results_tready drops at pair releases, expected 12", drop_count));
-        upward_drops = 0;
-        check_status("upward");
-    endtask
-
-    task automatic run_vectors();
-        load_case("reset", 0);
-        copy_slot();
-        bring_up(0);
-
-        // frame 0 twice, so that block row 3 repeats the vectors of block row 1
-        start_session('{0, 0, 1, 2}, 1, two_pairs());
-        chain_mode[1] = 1;
-        chain_mode[3] = 2;
-        chain_mode[4] = 1;
-        chain_mode[7] = 1;
-        chain_late_delay = 40;
-        finish_session("vectors");
-        chain_late_delay = 20;
-        check_status("vectors");
-    endtask
-
-    task automatic run_resets();
-        logic [15:0] value;
-        load_case("reset", 0);
-        copy_slot();
-
-        // power-up with both resets at their minimum lengths and random inputs
-        fork
-            begin
-                #(8 * core_period + 0.29 * core_period);
-                core_rst_n = 1;
+    task automatic load_cases(string purpose);
+        case (purpose)
+            "stalls", "vectors", "resets": load_case("reset", 0);
+            "ring": load_case("small", 0);
+            "wide", "defaults": load_case("workload", 0);
+            "config": begin
+                load_case("reset", 0);
+                load_case("reset_noise", 1);
+                return;
             end
-            begin
-                #(4 * 10.0 * core_period + 0.53 * core_period);
-                ring_rst_n = 1;
-                randomize_ring = 0;
-                ring_in_valid = 0;
-                ring_in_data = 0;
+            "offset": begin
+                load_case("offset_a", 0);
+                load_case("offset_b", 1);
+                return;
             end
-        join
-        ring_cycles(5);
-        wait_chain_ready();
-        ring_read(0, 1, value);
-        if (value != 1984)
-            fail($sformatf("STRIPE_WIDTH reads %0d after power-up, expected the default 1984", value));
-        configure(0);
-        ring_cycles(30);
-        start_session('{0, 1, 2}, 1, two_pairs());
-
-        // core reset in mid-frame while both sources run on
-        while (session_accepted[0] < beats_per_frame + 3 * beats_per_tile_row + 50)
-            @(posedge core_clk);
-        cost_runs_on = 1;
-        prefetch_runs_on = 1;
-        assert_core_reset(0);
-        cost_runs_on = 0;
-        prefetch_runs_on = 0;
-        start_session('{2, 0}, 1);
-        release_core_reset(8 + $urandom % 4);
-        finish_session("frames after a core reset in mid-frame");
-
-        // ring reset alone in mid-traffic
-        start_session('{1, 2}, 1);
-        while (session_accepted[0] < beats_per_frame / 2)
-            @(posedge core_clk);
-        ring_reset(4, 1);
-        finish_session("frames across a ring reset");
-        configure(0);
-        ring_cycles(30);
-
-        // core reset alone at its minimum length, random inputs
-        start_session('{0, 1}, 1);
-        while (session_accepted[0] < beats_per_frame / 3)
-            @(posedge core_clk);
-        assert_core_reset(1);
-        start_session('{1, 2}, 1);
-        release_core_reset(8);
-        finish_session("frames after a minimum core reset");
-
-        // both resets at their minimum lengths in mid-traffic, then configuration and traffic
-        start_session('{2, 0}, 1);
-        while (session_accepted[0] < beats_per_frame + 700)
-            @(posedge core_clk);
-        @(posedge ring_clk);
-        #(2.2 * core_period);
-        randomize_ring = 1;
-        randomize_core = 1;
-        ring_rst_n = 0;
-        #(1.1 * core_period);
-        core_rst_n = 0;
-        #(8 * core_period);
-        core_rst_n = 1;
-        #(4 * 10.0 * core_period - 9.1 * core_period);
-        ring_rst_n = 1;
-        randomize_ring = 0;
-        ring_in_valid = 0;
-        ring_in_data = 0;
-        ring_cycles(5);
-        wait_chain_ready();
-        configure(0);
-        ring_cycles(30);
-        start_session('{0, 1}, 1, two_pairs());
-        finish_session("frames after both resets");
-
-        // configuration written while the core is held in reset is reloaded when it ends
-        @(posedge ring_clk);
-        #(2.2 * core_period);
-        ring_rst_n = 0;
-        core_rst_n = 0;
-        #(4 * 10.0 * core_period);
-        ring_rst_n = 1;
-        ring_cycles(5);
-        configure(0);
-        ring_cycles(30);
-        #(0.41 * core_period);
-        core_rst_n = 1;
-        wait_chain_ready();
-        start_session('{2, 1}, 1, two_pairs());
-        finish_session("frames after configuration written in core reset");
-    endtask
-
-    task automatic run_config();
-        int slot;
-        int other;
-        load_case("reset", 0);
-        load_case("reset_noise", 1);
-
-        bring_up(1);
-        start_session('{0}, 2, two_pairs());
-        finish_session("configuration b");
-
-        // ring reset after six writes: the core keeps its values
-        ring_reset(4, 0);
-        start_session('{1}, 2);
-        finish_session("configuration kept over a ring reset");
-
-        // geometry written again: the core takes the ring's values, noise at its defaults
-        configure(0, 0, 3);
-        ring_cycles(30);
-        start_session('{2}, 1);
-        finish_session("configuration a after geometry writes");
-
-        // one transfer, ring reset, then a full write
-        ring_write(0, 4, register_value(0, 0, 4));
-        ring_cycles(30);
-        ring_reset(4, 0);
-        configure(1);
-        ring_cycles(30);
-        start_session('{0}, 2);
-        finish_session("configuration after one write and a ring reset");
-
-        // two transfers, ring reset, then geometry only
-        ring_write(0, 4, register_value(0, 1, 4));
-        ring_cycles(30);
-        ring_write(0, 5, register_value(0, 1, 5));
-        ring_cycles(30);
-        ring_reset(4, 0);
-        configure(0, 0, 3);
-        ring_cycles(30);
-        start_session('{1}, 1);
-        finish_session("configuration after two writes and a ring reset");
-
-        // ring reset swept over a transfer that repeats the applied values
-        slot = 0;
-        for (int point = 0; point < 40; point++) begin
-            other = 1 - slot;
-            if (point % 2 == 1)
-                ring_write(0, 4, register_value(0, slot, 4));
-            ring_write(0, 5, register_value(0, slot, 5));
-            #(point * 2.3 * core_period);
-            randomize_ring = 0;
-            ring_rst_n = 0;
-            #(4 * 10.0 * core_period);
-            ring_rst_n = 1;
-            ring_cycles(5);
-            start_session('{point % 3}, slot + 1);
-            finish_session($sformatf("ring reset sweep point %0d", point));
-            configure(other);
-            ring_cycles(30);
-            slot = other;
-        end
-
-        // core reset swept over a transfer of new values
-        for (int point = 0; point < 48; point++) begin
-            other = 1 - slot;
-            for (int address = 0; address <= 5; address++)
-                ring_write(0, address, register_value(0, other, address));
-            @(posedge core_clk);
-            #((point * 2.1 + 0.37) * core_period);
-            core_rst_n = 0;
-            reset_asserted = $realtime;
-            wait (flushed);
-            start_session('{point % 3}, other + 1);
-            release_core_reset(8 + point % 3);
-            finish_session($sformatf("core reset sweep point %0d", point));
-            slot = other;
-        end
-
-        // a write, then a second one that restores the register, and two short core resets
-        // after both while the first transfer is still under way. the reload must bring the
-        // restored value, never the first write again.
-        for (int point = 0; point < 12; point++) begin
-            realtime restored;
-            realtime released;
-            logic [15:0] first = register_value(0, 1 - slot, 4);
-            logic [15:0] restore = register_value(0, slot, 4);
-            logic [7:0] bytes [6] = '{8'h44, first[7:0], first[15:8], 8'h44, restore[7:0], restore[15:8]};
-            ring_responses.delete();
-            fork
-                begin
-                    foreach (bytes[item]) begin
-                        @(negedge ring_clk);
-                        ring_in_valid = 1;
-                        ring_in_data = bytes[item];
-                    end
-                    @(posedge ring_clk);
-                    restored = $realtime;
-                    @(negedge ring_clk);
-                    ring_in_valid = 0;
-                    ring_in_data = 0;
-                end
-                begin
-                    @(negedge ring_clk);
-                    #((40 + point) * core_period);
-                    @(posedge core_clk);
-                    #(0.37 * core_period);
-                    core_rst_n = 0;
-                    reset_asserted = $realtime;
-                    wait (flushed);
-                    release_core_reset(8);
-                    #(core_period);
-                    core_rst_n = 0;
-                    reset_asserted = $realtime;
-                    wait (!flushed);
-                    wait (flushed);
-                    start_session('{point % 3}, slot + 1);
-                    release_core_reset(8);
-                    released = $realtime;
-                end
-            join
-            if (restored >= released)
-                fail($sformatf("bench error: double core reset point %0d ends before the second write", point));
-            finish_session($sformatf("double core reset point %0d", point));
-            if (ring_responses.size() != 2)
-                fail($sformatf("double core reset point %0d: %0d ring responses, expected 2", point, ring_responses.size()));
-        end
-    endtask
-
-    task automatic run_ring();
-        logic [15:0] value;
-        logic [15:0] probe [6];
-        load_case("small", 0);
+            default: load_case(purpose, 0);
+        endcase
         copy_slot();
-        ring_rst_n = 0;
-        core_rst_n = 0;
-        #(5 * 10.0 * core_period + 0.31 * core_period);
-        ring_rst_n = 1;
-        core_rst_n = 1;
-        randomize_ring = 0;
-        ring_in_valid = 0;
-        ring_in_data = 0;
-        ring_cycles(5);
-        wait_chain_ready();
-
-        // defaults, status and unused addresses
-        for (int address = 0; address < 16; address++) begin
-            ring_read(0, address, value, address % 3);
-            if (value != register_default(address))
-                fail($sformatf("register %0d reads %h after reset, expected %h", address, value, register_default(address)));
-        end
-
-        // write with responses, read back
-        probe = '{16'hF3A0, 16'd160, 16'd2048, 16'd48, 16'hBEEF, 16'h1234};
-        for (int address = 0; address <= 5; address++)
-            ring_write(0, address, probe[address], address % 2);
-        for (int address = 0; address <= 5; address++) begin
-            ring_read(0, address, value);
-            if (value != probe[address])
-                fail($sformatf("register %0d reads %h after a write of %h", address, value, probe[address]));
-        end
-
-        // writes to read-only and unused addresses are ignored
-        for (int address = 6; address < 16; address++)
-            ring_write(0, address, 16'hA5A5);
-        for (int address = 6; address < 16; address++) begin
-            ring_read(0, address, value);
-            if (value != 0)
-                fail($sformatf("register %0d reads %h after an ignored write", address, value));
-        end
-
-        // broadcast writes pass on unchanged and take effect
-        for (int address = 0; address <= 5; address++) begin
-            ring_responses.delete();
-            ring_send({4'b0000, 4'(address)}, ~probe[address], 1);
-            ring_response({4'b0000, 4'(address)}, value);
-            if (value != ~probe[address])
-                fail($sformatf("broadcast write of %h to register %0d came back as %h", ~probe[address], address, value));
-            ring_read(0, address, value);
-            if (value != ~probe[address])
-                fail($sformatf("register %0d reads %h after a broadcast write of %h", address, value, ~probe[address]));
-        end
-
-        // requests for later nodes and responses pass through
-        for (int hop = 1; hop <= 3; hop++) begin
-            ring_write(hop, hop, 16'h0F0F);
-            ring_read(hop, hop + 1, value);
-            ring_responses.delete();
-            ring_send({4'b1100 | 4'(hop), 4'(hop)}, 16'h5AA5, 0);
-            ring_response({4'b1100 | 4'(hop), 4'(hop)}, value);
-            if (value != 16'h5AA5)
-                fail($sformatf("response packet with hop %0d came back with data %h", hop, value));
-        end
-        for (int address = 0; address <= 5; address++) begin
-            ring_read(0, address, value);
-            if (value != 16'(~probe[address]))
-                fail($sformatf("register %0d reads %h after requests for other nodes, expected %h", address, value, 16'(~probe[address])));
-        end
-
-        // scan mode: the ring reset pin acts without its synchronizer
-        scan_mode = 1;
-        ring_cycles(2);
-        @(negedge ring_clk);
-        ring_in_valid = 1;
-        ring_in_data = 8'hC3;
-        @(negedge ring_clk);
-        ring_rst_n = 0;
-        for (int step = 0; step < 4; step++) begin
-            @(negedge ring_clk);
-            if (ring_out_valid)
-                fail($sformatf("ring_out_valid 1 in ring cycle %0d of a ring reset in scan mode, the reset must act at once", step));
-        end
-        ring_in_valid = 0;
-        ring_in_data = 0;
-        @(negedge ring_clk);
-        ring_rst_n = 1;
-        ring_cycles(5);
-        for (int address = 0; address <= 5; address++) begin
-            ring_read(0, address, value);
-            if (value != register_default(address))
-                fail($sformatf("register %0d reads %h after a ring reset in scan mode, expected the default %h", address, value, register_default(address)));
-        end
-        scan_mode = 0;
-        ring_cycles(2);
-
-        // traffic with framing errors and one late prefetch, then the status registers
-        configure(0);
-        ring_cycles(30);
-        assert_core_reset(0);
-        release_core_reset(10);
-        wait_chain_ready();
-        start_session('{0, 1}, 1, two_pairs());
-        cost_flip[100] = 2;
-        cost_flip[beats_per_tile_row - 1] = 2;
-        cost_flip[beats_per_tile_row + 8] = 1;
-        cost_flip[beats_per_frame + 5 * beats_per_tile_row - 1] = 3;
-        cost_flip[beats_per_frame + 700] = 1;
-        for (int side = 0; side < SIDES; side++) begin
-            prefetch_hold_at[side].push_back(prefetch_per_frame + 2 * 2 * stripe_width / 8);
-            prefetch_release_beat[side].push_back(beats_per_frame + 3 * beats_per_tile_row);
-        end
-        finish_session("ring traffic");
-        if (framing_expected[0] != 5 || underrun_expected[0] != 1)
-            fail("bench error: framing errors or the late prefetch were not applied");
-        check_status("ring traffic");
-
-        // a ring reset alone keeps the counters. this read reaches the node four ring cycles
-        // after it leaves reset, one cycle after the first status refresh, so it pins that latency.
-        ring_reset(4, 0);
-        ring_read(0, 11, value);
-        if (value != framing_expected[0])
-            fail($sformatf("STAT_FRAMING reads %0d in the first read after a ring reset, expected %0d", value, framing_expected[0]));
-        check_status("after a ring reset");
-        configure(0);
-        ring_cycles(30);
-
-        // a core reset clears the status and keeps the ring registers
-        assert_core_reset(0);
-        release_core_reset(8);
-        wait_chain_ready();
-        check_status("after a core reset");
-        for (int address = 0; address <= 5; address++) begin
-            ring_read(0, address, value);
-            if (value != register_value(0, 0, address))
-                fail($sformatf("register %0d reads %h after a core reset, expected %h", address, value, register_value(0, 0, address)));
-        end
-        start_session('{1}, 1, two_pairs());
-        finish_session("frame after the status check");
     endtask
+
+    `include "tdf_bench_runs.svh"
 
     initial begin
-        for (int side = 0; side < SIDES; side++) begin
-            costs_tvalid[side] = 0;
-            prefetch_tvalid[side] = 0;
-            results_tready[side] = 0;
-            writeback_tready[side] = 0;
-            scan_in[side] = 0;
-            cost_moved[side] = 0;
-            prefetch_moved[side] = 0;
-            ready_count[side] = 0;
-            ready_low_cycle[side] = 0;
-            stall_cycle[side] = 0;
-            session_accepted[side] = 0;
-            prefetch_accepted[side] = 0;
-            held_result_valid[side] = 0;
-            held_writeback_valid[side] = 0;
-        end
+        init_sides();
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if ($value$plusargs("seed=%d", seed))
@@ -746,6 +279,7 @@ module tdf_tb;
             "resets": run_resets();
             "config": run_config();
             "ring": run_ring();
+            "offset": run_offset();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         core_cycles(50);
