@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan was changed. A second
-reading of the plan added R10 and R11. The last column names the test or run that
-covers the case.
+reading of the plan added R10 to R15. R12 to R15 are cases that the second reading
+worked through without a fault of the plan, each with the outcome that the
+specification gives. The last column names the test or run that covers the case.
 
 .. table:: Review findings
 
@@ -34,9 +35,9 @@ covers the case.
    R7    medium    One bank of vectors could not serve a block row    Two banks of 124 vectors; entry waits for a        bench run ``vectors``
                    while the next one arrived.                        block row's vectors; early words are dropped and
                                                                       counted.
-   R8    high      Views written with a driving cell on the clock     Views written from a copy of the SDC without       Liberty-against-flat script (open)
+   R8    high      Views written with a driving cell on the clock     Views written from a copy of the SDC without       Liberty-against-flat script
                    port carry about 25 ps in every arc.               that driving cell, one corner a session.
-   R9    medium    No clock tree holds 270 to 350 ps at all three     The window is held at SS; TT and FF insertion      insertion-delay script (open)
+   R9    medium    No clock tree holds 270 to 350 ps at all three     The window is held at SS; TT and FF insertion      insertion-delay script
                    corners.                                           delays are measured and stated.
    R10   high      A slot released when the last read was issued,     The release waits for the capture of that read     bench run ``upward``
                    with the capture frozen, let the reissued read     in a cycle in which the pipeline advanced.
@@ -44,4 +45,17 @@ covers the case.
    R11   high      The outer stripes waited for 124 vectors when      Only in-frame block columns are required; the      bench run ``outer``
                    only 122 exist, so entry never resumed.            nearest in-frame vector serves the others; warped
                                                                       positions are clamped to in-frame tiles.
+   R12   medium    Block row 0's vectors are captured while a new     None needed. A frame runs on the configuration     bench run ``offset`` (cases ``offset_a``
+                   stripe offset is still on its way to the core.     applied at its prefetch frame start, so block      and ``offset_b``), frames 1 and 2
+                                                                      row 0 is captured for that frame's own columns.    against the model
+   R13   high      A core reset in mid-frame, with the cost,          None needed. The costs and the prefetch are        bench run ``resets``, first step, with
+                   prefetch and chain sources running on.             discarded until ``tuser``, chain words until the   stale chain words and a late block
+                                                                      frame-start flag, and the next frames are exact.   row 1
+   R14   medium    Chain words arrive while ``results_tready``        None needed. The words for a bank still in use     bench run ``vectors``, with
+                   freezes the pipeline and their bank is in use.     are dropped and counted in the overrun status,     ``results_tready`` held low and the
+                                                                      and the row keeps the bank's older vectors.        overrun count checked
+   R15   medium    A ring reset, and later a core reset with no       None needed. The ring reset returns the ring       bench run ``resets``, last step, against
+                   write between them.                                registers to their defaults and the core keeps     the first tile rows of ``workload``
+                                                                      its values; the core reset then reloads the held   frame 0
+                                                                      values, which are the defaults.
    ====  ========  =================================================  =================================================  ==========================================

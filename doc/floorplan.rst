@@ -249,13 +249,15 @@ the two. The shared inputs (clocks, resets, ``scan_en``, ``scan_mode``) sit at t
 middle of the north edge. The grid repeats the block's rails and M5 to M7 straps in
 the margins and adds M8 and M9 straps, 1.6 um wide at a pitch of 10.8 um, over both
 instances, joined to their M7 supply pins. The feed points for the drop analysis are
-bumps on a 43.2 um grid, VDD and VSS alternating, each feeding the M9 straps of its
-net under a 16 um pad. The grid is centred on the die, with as many rows and columns
-as the die's height and width hold when rounded to whole pitches (9 rows, 4
-columns), so that it reaches to within about half a pitch of each edge. Run-5 took
-whole pitches only (8 rows), which left the north margin 42 um from the nearest row,
-and the clock root there dropped 4.0 % on VSS against the pair's 1.2 %. ``scripts/bump_sources.tcl`` writes them for the sign-off
-configuration from the pair's database.
+bumps on a 21.6 um grid, twice the pitch of the top straps, VDD and VSS alternating,
+each feeding the M9 straps of its net under a 16 um pad. The grid is centred on the
+die, with as many rows and columns as the die's height and width hold when rounded
+to whole pitches (18 rows, 9 columns, 162 bumps), so that it reaches to within about
+half a pitch of each edge. Run-5 took whole pitches only, which left the north margin
+42 um from the nearest row, and the clock root there dropped 4.0 % on VSS against the
+pair's 1.2 %. ``scripts/bump_sources.tcl`` writes the feed points for the sign-off
+configuration from the pair's database, and ``make check-bumps`` holds the
+configuration to them.
 
 Checks
 ------

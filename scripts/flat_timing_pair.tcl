@@ -75,24 +75,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set section [open $report_dir/flat_timing_pair_${mode}_$corner.txt w]
 
-proc line {text} {
-  global section
-  puts $section $text
-  flush $section
-}
-
-proc finish {} {
-  global section mode corner
-  line "DONE $mode $corner"
-  close $section
-  exit 0
-}
-
-proc stop {text} {
-  global mode corner
-  line "FAIL $mode $corner session: $text"
-  finish
-}
+source scripts/session.tcl
 
 proc ps {seconds} {
   sta::format_time $seconds 1

@@ -75,24 +75,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set section [open $output_dir/pair_on_views_${mode}_$corner.txt w]
 
-proc line {text} {
-  global section
-  puts $section $text
-  flush $section
-}
-
-proc finish {} {
-  global section mode corner
-  line "DONE $mode $corner"
-  close $section
-  exit 0
-}
-
-proc stop {text} {
-  global mode corner
-  line "FAIL $mode $corner session: $text"
-  finish
-}
+source scripts/session.tcl
 
 source flow/common/kit.tcl
 source flow/common/timing.tcl
