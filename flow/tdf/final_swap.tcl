@@ -8,8 +8,8 @@ set_thread_count $route_threads
 # Routing every net again in the ECO leaves a few misses that its repair could not
 # see (run-6: setup -6.7 ps on two endpoints, one slew of 0.327 ns against 0.32 ns,
 # and a clock slew of 74.4 ps at TT on a register-tree leaf whose 16 flops lay 100
-# um apart). This stage swaps cells on the worst setup paths to SLVT, moves far
-# flops to a nearer leaf, repairs slew, and routes again only the nets that changed.
+# um apart). This stage swaps cells on the worst setup paths to SLVT, moves far and
+# late flops to a nearer leaf, repairs slew, and routes the block again.
 set swap_margin 5
 set swap_rounds 6
 set swap_paths 200
@@ -108,13 +108,130 @@ foreach leaf $leaves {
 }
 puts "clock sinks moved: $moved"
 
+# late flops
+# A register-tree flop later than the top of the window at SS, or a port register
+# further than the port band above the mean, less a guard, moves to the nearest leaf
+# within far_sink_um whose flops arrive that much earlier and, but for a port
+# register, which drives at most leaf_capacity pins.
+# Run-7's ECO left 18 flops up to 350.9 ps and the port register advance 35.0 ps
+# above the mean.
+set late_guard 1.0
+set port_band 30.0
+set leaf_capacity 20
+set arrival {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+set port_registers {}
+set inputs [lsearch -all -inline -regexp -not [lmap port [all_inputs -no_clocks] { get_full_name $port }] {^(scan_|.*_rst_n$)}]
+set outputs [lsearch -all -inline -regexp -not [lmap port [all_outputs] { get_full_name $port }] {^scan_}]
+foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [sta::sta_to_db_inst [[get_property $end endpoint] instance]] 1
+}
+foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 100] {
+  dict set port_registers [sta::sta_to_db_inst [[get_property $end startpoint] instance]] 1
+}
+set leaf_arrival {}
+foreach leaf $leaves {
+  set times {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[dict exists $arrival $iterm]} { lappend times [dict get $arrival $iterm] }
+  }
+  if {[llength $times]} { dict set leaf_arrival $leaf [tcl::mathfunc::min {*}$times] }
+}
+set candidates {}
+foreach leaf $leaves {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![dict exists $arrival $iterm]} continue
+    set time [dict get $arrival $iterm]
+    set port [dict exists $port_registers [$iterm getInst]]
+    set excess [expr {$time - ([lindex $insertion_window 1] - $late_guard)}]
+    if {$port} {
+      set excess [expr {max($excess, $time - $mean - ($port_band - $late_guard))}]
+    }
+    if {$excess > 0} {
+      lappend candidates [list $port $excess $time $iterm $leaf]
+    }
+  }
+}
+
+# port registers first, since the sign-off judges their band, then the latest
+set late 0
+foreach candidate [lsort -integer -decreasing -index 0 [lsort -real -decreasing -index 1 $candidates]] {
+  lassign $candidate port excess time iterm leaf
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set box [$iterm getBBox]
+  set nearest ""
+  foreach other $leaves {
+    if {$other eq $leaf || ![dict exists $leaf_arrival $other]} continue
+    if {[dict get $leaf_arrival $other] > $time - $excess - $late_guard} continue
+    if {!$port && [llength [[[$other findITerm Y] getNet] getITerms]] > $leaf_capacity} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - [$box xCenter]) + abs($other_y - [$box yCenter])}]
+    if {$distance > $far_sink_um * $unit} continue
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $other
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "late flop %s at %.1f ps: no earlier leaf within %.0f um" $name $time $far_sink_um]
+    continue
+  }
+  set net [$iterm getNet]
+  set target [[$nearest findITerm Y] getNet]
+  puts [format "late flop %s at %.1f ps from %s to %s (%.1f ps, %.1f um away)" $name $time [$net getName] \
+    [$target getName] [dict get $leaf_arrival $nearest] [expr {$best / double($unit)}]]
+  $iterm disconnect
+  $iterm connect $target
+  incr late
+}
+puts "late flops moved: $late"
+
 # slew on the routed nets
+# Only the new and resized cells move, and each new cell keeps a site free on
+# either side, because a repair buffer placed against an untouched chain flop took
+# the access of its SI pin and stopped the detailed router (DRT-1231, run-7).
 repair_design -slew_margin $eco_slew_margin
+set cells [lindex $snapshot 1]
+set locked {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend new_cells $name
+  } elseif {[dict get $cells $name] eq [cell_layout $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# wires of every net whose pins changed, or whose cells were moved or resized
-puts "final: [unroute_changed_nets $block $snapshot] nets routed again"
+# Routing only the changed nets again stopped twice in the second pass on the SI
+# pin of an untouched chain flop, which had lost its access point (DRT-1231, run-7),
+# so every signal wire is removed and routed again on the kept guides, as in the ECO.
+puts "final: [unroute_changed_nets $block $snapshot] nets changed"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "final: $unrouted nets unrouted for detailed routing"
+
 global_route -end_incremental
 global_connect
 
