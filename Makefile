@@ -53,6 +53,9 @@ $(TDF)/eco.sig: flow/tdf/routed_eco.tcl flow/tdf/backend.tcl flow/common/timing.
 $(TDF)/swap.sig: flow/tdf/final_swap.tcl flow/tdf/backend.tcl flow/common/timing.tcl FORCE
 	@$(signature)
 
+$(TDF)/hold.sig: flow/tdf/final_hold.tcl flow/tdf/backend.tcl flow/common/timing.tcl FORCE
+	@$(signature)
+
 $(TDF)/views.sig: flow/tdf/views.tcl flow/tdf/abstract.tcl constraints/tdf_func.sdc constraints/tdf_shift.sdc FORCE
 	@$(signature)
 
@@ -82,16 +85,20 @@ $(TDF)/route/final.odb: $(TDF)/global_route.odb $(TDF)/route.sig
 	mkdir -p $(TDF)/route
 	$(OPENROAD) flow/tdf/detail_route.tcl 2>&1 | tee $(TDF)/detail_route.log
 
-# ECO on the routed block, then threshold swaps on its result, which give the
-# block's final database and hand-off
+# ECO on the routed block, then threshold swaps and clock sink moves on its result,
+# then hold buffers on that, which give the block's final database and hand-off
 eco: $(TDF)/final.odb
 
 $(TDF)/eco/final.odb: $(TDF)/route/final.odb $(TDF)/eco.sig
 	mkdir -p $(REPORTS) $(TDF)/eco
 	$(OPENROAD) flow/tdf/routed_eco.tcl 2>&1 | tee $(TDF)/routed_eco.log
 
-$(TDF)/final.odb: $(TDF)/eco/final.odb $(TDF)/swap.sig
+$(TDF)/swap/final.odb: $(TDF)/eco/final.odb $(TDF)/swap.sig
+	mkdir -p $(TDF)/swap
 	$(OPENROAD) flow/tdf/final_swap.tcl 2>&1 | tee $(TDF)/final_swap.log
+
+$(TDF)/final.odb: $(TDF)/swap/final.odb $(TDF)/hold.sig
+	$(OPENROAD) flow/tdf/final_hold.tcl 2>&1 | tee $(TDF)/final_hold.log
 
 # stream out with the kit's cell layouts; the banks have no layout in the kit
 $(TDF)/klayout.lyt: $(TDF)/final.odb

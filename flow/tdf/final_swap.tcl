@@ -235,4 +235,4 @@ puts "final: $unrouted nets unrouted for detailed routing"
 global_route -end_incremental
 global_connect
 
-route_and_finish $build_dir $report_dir $eco_corners $route_iterations final
+route_and_finish $build_dir/swap $report_dir $eco_corners $route_iterations final

@@ -1,0 +1,69 @@
+source flow/common/kit.tcl
+source flow/common/timing.tcl
+source flow/tdf/setup.tcl
+source flow/tdf/backend.tcl
+set_thread_count $route_threads
+
+# hold on the routed last stage
+# Routing the block again in the last stage moved hold by up to 15 ps, and run-7
+# read -7.5 ps at FF on two scan inputs behind late register-tree leaves. Two hold
+# buffers there made the router stop on a pin of a neighbouring chain flop
+# (DRT-1231) three times over, so the launching cells of each path below the margin
+# take their RVT twin instead, which has the same layout and leaves every wire as it
+# is.
+set hold_fix_margin 1.0
+set hold_fix_rounds 4
+
+set in_dir $build_dir/swap
+read_db $in_dir/final.odb
+read_corner_views $eco_corners $read_flavours $macro_masters
+read_built_constraints constraints/tdf_func.sdc $test_controls
+foreach corner $eco_corners {
+  read_spef -corner $corner $in_dir/final.spef
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped {}
+for {set round 0} {$round < $hold_fix_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_fix_margin * 1e-12}]]
+  if {![llength $paths]} break
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_cells -quiet -of_objects $pin] eq ""} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match ICG* $master]} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      dict set swapped [$inst getName] [list $master [$twin getName]]
+      incr count
+    }
+  }
+  puts "hold round $round: [llength $paths] paths below $hold_fix_margin ps, $count cells to RVT, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  if {!$count} break
+}
+set out [open $report_dir/final_hold_swaps.txt w]
+puts $out "[dict size $swapped] cells swapped to RVT on hold paths below $hold_fix_margin ps"
+dict for {name masters} $swapped {
+  puts $out "$name [join $masters { -> }]"
+}
+close $out
+
+# the wires are those of the last stage, so no routing runs here
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $kit_empty_cells $build_dir/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage hold $report_dir "" 0
