@@ -139,7 +139,8 @@ The chip connects to the M7 straps from M8 and M9. The vias between M6 and M7 ar
 given a cut pitch of 0.34 by 0.08 um, because the default cut spacing is below the
 45 nm that the rule deck requires. Signals are routed on M2 to M7 and clocks on M4 to
 M7. The static drop must stay within 0.8 % of the supply at the typical corner, with
-3 mW for each bank. The drop has not been analysed yet.
+3 mW for each bank. The sign-off's analysis of run-7 reads 0.52 % on VDD and
+0.57 % on VSS, the worst beside bank 4, at the typical corner and 0.70 V.
 
 Scan chains
 -----------
@@ -258,6 +259,39 @@ half a pitch of each edge. Run-5 took whole pitches only, which left the north m
 pair's 1.2 %. ``scripts/bump_sources.tcl`` writes the feed points for the sign-off
 configuration from the pair's database, and ``make check-bumps`` holds the
 configuration to them.
+
+Pair grid drop
+--------------
+
+The sign-off command draws each instance's whole current at one node of its
+supply terminal, so the static drop of the pair's own grid is checked by
+``scripts/pair_ir.py`` (``make check-pair-ir``). For each rail it builds a resistor
+network of the pair's M9 and M8 straps, the V8 and V7 arrays and the M7 supply
+pins of both instances. The rail is held at the supply at the bump feed points of
+the sign-off configuration, and each instance draws at every M7 site of its pins
+the current that the block's own IR run passes there into M6. The margin's rails,
+straps and cells are left out. Layer resistances are those of the kit's extraction
+rules (M7 0.400, M8 0.338 and M9 0.356 ohm a square), since the platform gives M8
+and M9 none, and via resistances are the platform's (V7 8.2 and V8 6.3 ohm a cut).
+The block's run is at the typical corner and 0.70 V, with 71 mW for each instance,
+and every drop is given as a share of the SS supply of 0.63 V.
+
+.. table:: Static drop of the pair's grid, share of 0.63 V
+
+   ====  ==========  ===============  ===============  ===============  ======
+   Rail  Bumps       Pair (1.2 %)     Block (0.8 %)    Together (2 %)   Run
+   ====  ==========  ===============  ===============  ===============  ======
+   VDD   43.2 um     2.46 %           0.53 %           2.98 %           run-6
+   VSS   43.2 um     2.40 %           0.57 %           2.97 %           run-6
+   VDD   21.6 um     0.81 %           0.52 %           1.32 %           run-7
+   VSS   21.6 um     0.78 %           0.57 %           1.35 %           run-7
+   ====  ==========  ===============  ===============  ===============  ======
+
+The worst points lay on the east-most supply pin of an instance, over its bank
+column, about 36 um from the nearest bump of the rail, and of the VDD figure
+13.6 mV fell in M8 and M9. Halving the bump pitch, to twice the top strap pitch,
+met the share without a change of the straps. The check fails on a copy of the
+feed points with one VSS bump left (``make test-check-pair-ir``).
 
 Checks
 ------

@@ -1,105 +1,676 @@
 Beitel-TDF integration notes
 ============================
 
-``tdf`` is delivered as a hard macro for ASAP7, 88.128 x 352.08 um, with its six
-SRAM banks inside. The camera SoC places four instances in R0, abutted along their
-long edges, so that the motion-vector chain and the configuration ring pass from the
-west pins of one instance to the east pins of the next without wiring. ``tdf_pair``
-is the project's own level of two such instances and serves as the reference for
-this abutment.
+``tdf`` is a hard macro for ASAP7, 88.128 x 352.08 um, with its six prior-state
+banks inside. The camera SoC places four instances in R0 side by side, the east
+edge of each on the west edge of the next, so that the motion-vector chain and the
+configuration ring leave one instance at its east pins and enter the next at its
+west pins without wiring. Here the instances are numbered 0 to 3 from the west.
+Instance 0 receives the chain and the ring from the SoC, and instance 3 returns
+them. ``tdf_pair``, the project's own level of two abutted instances (``u_west`` and
+``u_east``), is the reference for this abutment. It is not signed off.
+
+Every figure names the run that made it. Run-7 is the last complete run, and its
+block sign-off ended SIGNOFF OPEN on the shift timing of the scan enable network
+(see Open items). Figures of run-6 stand where run-7 did not measure them again.
 
 Hand-off views
 --------------
 
-Every view is built by ``make tdf`` from the committed sources into
-``build/tdf/`` and ``build/tdf/views/``.
+``make handoff`` copies the views of the block into ``build/handoff/`` and writes
+``manifest.txt``, which gives the commit, the final database with its md5 checksum
+and the md5 checksum of every file. The session that writes the LEF and each
+session that writes a Liberty view print the database they read with its md5
+checksum in their logs, and the target stops unless all seven name the final
+database with its present checksum. The table gives the target and script that
+make each view. Every view but the two constraint files comes from the block's
+final database. Run-6 came before ``make handoff`` and the early views, so its
+views are the files under ``build/tdf/`` and ``build/tdf/views/``.
 
-.. table:: Views
+.. table:: Hand-off views
 
-   ===========================  =============================================================
-   File                         Contents
-   ===========================  =============================================================
-   ``final.gds``                layout, standard cells and banks merged, M1 to M7
-   ``views/tdf.lef``            abstract: pins, M7 supply pins, obstruction on M1 to M7
-   ``views/tdf_SS.lib``         timing model at SS (0.63 V, 100 C)
-   ``views/tdf_TT.lib``         timing model at TT
-   ``views/tdf_FF.lib``         timing model at FF
-   ``final.v``                  netlist, without tap and filler cells
-   ``final.spef``               parasitics extracted from the routed layout
-   ``views/tdf_func.sdc``       constraints of the functional mode
-   ``views/tdf_shift.sdc``      constraints of the scan shift mode
-   ===========================  =============================================================
+   ====================  =============================================  ===============================  =================
+   File                  Contents                                       Target, script                   Run
+   ====================  =============================================  ===============================  =================
+   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-6
+                         cells, bank cells empty                        ``def2stream.py`` (Makefile)
+   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-6
+                         VSS straps on M7 and an obstruction on M1 to   ``flow/tdf/abstract.tcl``
+                         M7
+   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-6
+                                                                        ``flow/tdf/views.tcl``
+   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-6
+   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-6
+   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  not made in run-6
+                                                                        ``flow/tdf/views.tcl``,
+                                                                        ``flow/tdf/early_view.py``
+   ``tdf_TT_early.lib``  early timing model at TT                       as above                         not made in run-6
+   ``tdf_FF_early.lib``  early timing model at FF                       as above                         not made in run-6
+   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-6
+                                                                        ``flow/tdf/final_swap.tcl``
+   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-6
+                         every corner                                   ``flow/tdf/final_swap.tcl``
+   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-6
+                         ``constraints/tdf_func.sdc``
+   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-6
+                         ``constraints/tdf_shift.sdc``
+   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                not made in run-6
+                                                                        ``scripts/handoff.sh``
+   ====================  =============================================  ===============================  =================
 
-Each timing model is written in a session that loads only its own corner, because
-with several corners loaded every model takes the slow clock-to-output delay. The
-models are written from a copy of the functional constraints without the driving
-cell on the clock ports, which would otherwise add about 25 ps to every arc, and
-without the output loads, which the level above supplies. ``scan_en`` is left free
-in that copy, since the scan outputs leave through an AND with it: held at 0, they
-had no arc, and the level above found them unconstrained in both modes (run-5).
-The models therefore also carry the scan paths and the checks on ``scan_en``, which
-a level above disables by holding ``scan_en`` constant. The models carry no
-derate. The level above applies its own on-chip variation to their arcs.
+The kit's bank model (``fakeram_256x64``) has a LEF and no layout, so the six bank
+cells are empty in ``tdf.gds``. The GDS holds the standard cells and every wire and
+via of the block, and the bank layouts must be placed into those cells before the
+chip's GDS is complete. The block's DRC and LVS of run-6 took the banks as their LEF
+pins.
+
+The kit has one set of extraction rules, so ``tdf.spef`` is extracted once and
+serves SS, TT and FF alike. The parasitics of the three corners are therefore
+identical (74.27 pF of wire capacitance at each in the run-6 sign-off), and the
+corners differ only in their cell libraries. A level above that needs a spread of
+wire resistance and capacitance between corners must add it itself.
+
+Timing models
+-------------
+
+Each corner has two timing models. The late model (``tdf_<corner>.lib``) serves
+setup and late arrivals and is read with ``read_liberty -max``. The early model
+(``tdf_<corner>_early.lib``) serves hold and early arrivals and is read with
+``read_liberty -min``. The kit gives each pin capacitance as a range whose low end
+OpenSTA takes for early arrivals, so a path's early arrival lies about 5 % below its
+late arrival. A model holds one table for each arc, and the late table overstated
+the early arrival by up to 39.3 ps at SS (run-6). The early model is therefore the
+late model with its clock-to-output and combinational tables taken from a model
+written from copies of the kit's Liberty files in which every pin capacitance is at
+the low end of its range (``flow/common/min_cap_liberty.py``,
+``flow/tdf/early_view.py``). Its setup and hold checks and its clock tree paths are
+those of the late model, because the smaller clock arrival of the copies would make
+every hold check optimistic.
+
+Each model is written in a session that loads only its own corner, because with
+several corners loaded every model takes the slow clock-to-output delay. The models
+are written from a copy of the functional constraints without the driving cell on
+the clock ports, which would otherwise add about 25 ps to every arc (design review,
+R8), and without the output loads, which the level above supplies. No input port
+carries a load in the models. ``scan_en`` is left free in that copy, since the scan
+outputs leave through an AND with it. Held at 0, they had no arc, and the level
+above found them unconstrained in both modes (run-5). The models carry no derate.
+The level above applies its own on-chip variation to their arcs. Paths through the
+banks rest on the banks' typical-only timing view, so their figures are estimates.
+
+The sign-off command's configuration names one model a corner, and the pair's
+configuration takes the late one, so the pair's sign-off reads hold through late
+arrivals. ``make check-pair-views`` times the pair on both models (see Clocks).
+
+The Liberty check (``make check-liberty``) compares each arc of the models with
+flat timing of ``tdf.v`` and ``tdf.spef`` under the same constraints and fails an
+arc that differs by more than 10 ps. It judges the late model on setup, clock to
+output, combinational arcs and the latest clock sink, and the early model on hold,
+the early clock-to-output and combinational arrivals and the earliest clock sink.
+Run-6 had one model a corner, and 664 of its 677 arcs over 10 ps at the three
+corners were early arrivals read from the late table. On run-6's database with both
+models, the check had 10 arcs over 10 ps at SS, against 325 with one.
+
+.. table:: Liberty check, arcs more than 10 ps from flat timing
+
+   ======  =========================  ==============================
+   Corner  run-6, one model a corner  run-7, late and early models
+   ======  =========================  ==============================
+   SS      325                        2 (``ring_out_data[7]``, 11.3)
+   TT      271                        0 (worst 7.6 ps)
+   FF      81                         0 (worst 5.5 ps)
+   ======  =========================  ==============================
+
+The arcs below need care at the level above. The scan arcs exist only because
+``scan_en`` is free in the models, and holding ``scan_en`` at 0 removes them. The
+``tlast`` and ``tuser`` outputs of the result and writeback streams come straight
+from flops, a change made after the RTL freeze (specification, section RTL freeze).
+
+.. table:: Arcs of the timing models that need care
+
+   ===========================  ===========================================  ================================  =============================
+   Arc                          Note                                         Liberty check, run-6              run-7
+   ===========================  ===========================================  ================================  =============================
+   ``scan_en`` to ``scan_out``  the gates now take ``scan_en`` from a        2.2 ns at SS through the scan     85.7 ps at SS, within 0.8 ps
+                                branch split at its port (see Scan)          enable tree, early side 218.8 ps
+                                                                             over flat (``scan_out[7]``)
+   ``scan_out`` clock to        stays in the models although ``scan_out``    early side up to 18.8 ps over     within 0.9 ps
+   output                       reads 0 while ``scan_en`` is 0               flat (``scan_out[3]``, SS)
+   ``scan_en`` setup, hold      at ``core_clk`` and ``ring_clk``, timed by   within 10 ps of flat              within 0.1 ps; setup 2.9 ns
+                                the block's shift mode only                                                    at SS (see Scan)
+   ``results_tlast``,           in run-6 an AND of two flops, whose two      early side up to 39.3 ps over     within 0.7 ps
+   ``results_tuser``,           arrivals one table cannot hold, and now      flat (``results_tlast``, SS)
+   ``writeback_tlast``,         straight from flops
+   ``writeback_tuser`` clock
+   to output
+   ``ring_out_data`` clock to   the models read the ring outputs below       11.0 ps below flat                up to 11.3 ps below flat
+   output                       the check's flat figure at SS                (``ring_out_data[5]``, SS)        (``ring_out_data[7]``, SS)
+   ``results_tready`` setup,    run-6's check put on this input the 10 fF    setup 27.3 ps below flat, hold    0.0 ps
+   hold                         of the functional constraints, which the     27.5 ps above (SS)
+                                check now leaves out (see Port budgets)
+   ===========================  ===========================================  ================================  =============================
+
+A level above that derates cell delays, as ``tdf_pair`` does, scales the models'
+delay arcs and leaves their setup and hold arcs as written, and the block's own 5 %
+derate is not in the models. Against flat timing with the block's derates, the setup
+arcs of the stream inputs read about 30 ps short at SS (run-6, columns of the
+Liberty check that it does not judge).
 
 Abutment and pins
 -----------------
 
-Every east pin has the offset and the layer of the west pin of the same name, so the
-chain and the ring connect by abutment. The chain and the ring are each registered
-once inside an instance, and their hold is met inside the instance with the minimum
-input and output delays at 0, so that abutted instances compose without hold repair
-between them. The north and south pins are on M5 and M7, alternating, and each
-port of a level above should reach its pin on the same layer from straight outside
-the edge. The instance's obstruction covers M1 to M7 over the whole outline, so the
-level above routes over it only on M8 and M9.
+Offsets are pin centres from the instance's south-west corner. Every signal pin
+reaches 0.4 um into the outline from its edge and has its layer's minimum width,
+0.024 um on M5 and 0.032 um on M6 and M7. The north and south pins alternate
+between M5 and M7 from pin to pin, and the west and east pins are on M6. Each port
+of the level above should reach its pin on the pin's layer from straight outside
+the edge. The obstruction of the LEF covers M1 to M7 over the whole outline, so the
+level above routes across an instance only on M8 and M9.
+
+.. table:: North and south pins (tdf.lef, run-6)
+
+   =====  ==============================================  ====  ==================  ======
+   Edge   Ports, west to east                             Pins  x, um               Layers
+   =====  ==============================================  ====  ==================  ======
+   north  ``costs_tvalid``, ``tready``, ``tuser``,        4     1.212 to 2.128      M5, M7
+          ``tlast``
+   north  ``costs_tdata[135:0]``, lane 0, bit 0 first     136   2.412 to 41.936     M5, M7
+   north  ``ring_rst_n``, ``core_rst_n``, ``core_clk``,   4     42.588 to 45.584    M5, M7
+          ``ring_clk``
+   north  ``costs_tdata[271:136]``, lane 1                136   46.188 to 73.296    M5, M7
+   north  ``prefetch_tvalid``, ``tready``, ``tuser``,     4     73.500 to 74.064    M5, M7
+          ``tlast``
+   north  ``prefetch_tdata[63:0]``                        64    74.268 to 86.928    M5, M7
+   south  ``results_tdata[39:0]``                         40    1.404 to 27.216     M5, M7
+   south  ``results_tvalid``, ``tready``, ``tuser``,      4     27.852 to 29.840    M5, M7
+          ``tlast``
+   south  ``scan_en``, ``scan_mode``                      2     30.492, 31.184      M5, M7
+   south  ``scan_in[7:0]``                                8     31.836 to 36.432    M5, M7
+   south  ``scan_out[7:0]``                               8     37.116 to 41.744    M5, M7
+   south  ``writeback_tvalid``, ``tready``, ``tuser``,    4     42.396 to 44.368    M5, M7
+          ``tlast``
+   south  ``writeback_tdata[63:0]``                       64    45.036 to 86.736    M5, M7
+   =====  ==============================================  ====  ==================  ======
+
+Every east pin has the offset and the layer of the west pin of the same name with
+``out`` for ``in``, so that the chain and the ring connect by abutment. The
+floorplan check holds this rule in CI, and all 42 pairs of the run-6 LEF meet it.
+The west pins lie at x = 0 and the east pins at x = 88.128 um.
+
+.. table:: West and east pins, all on M6 (tdf.lef, run-6)
+
+   ====================  =====================  ========
+   West pin (input)      East pin (output)      y, um
+   ====================  =====================  ========
+   ``mv_in_valid``       ``mv_out_valid``       167.824
+   ``mv_in_data[0]``     ``mv_out_data[0]``     168.336
+   ``mv_in_data[1]``     ``mv_out_data[1]``     168.848
+   ``mv_in_data[2]``     ``mv_out_data[2]``     169.360
+   ``mv_in_data[3]``     ``mv_out_data[3]``     169.872
+   ``mv_in_data[4]``     ``mv_out_data[4]``     170.384
+   ``mv_in_data[5]``     ``mv_out_data[5]``     170.896
+   ``mv_in_data[6]``     ``mv_out_data[6]``     171.408
+   ``mv_in_data[7]``     ``mv_out_data[7]``     171.920
+   ``mv_in_data[8]``     ``mv_out_data[8]``     172.432
+   ``mv_in_data[9]``     ``mv_out_data[9]``     172.944
+   ``mv_in_data[10]``    ``mv_out_data[10]``    173.456
+   ``mv_in_data[11]``    ``mv_out_data[11]``    173.968
+   ``mv_in_data[12]``    ``mv_out_data[12]``    174.480
+   ``mv_in_data[13]``    ``mv_out_data[13]``    174.992
+   ``mv_in_data[14]``    ``mv_out_data[14]``    175.504
+   ``mv_in_data[15]``    ``mv_out_data[15]``    176.016
+   ``mv_in_data[16]``    ``mv_out_data[16]``    176.528
+   ``mv_in_data[17]``    ``mv_out_data[17]``    177.040
+   ``mv_in_data[18]``    ``mv_out_data[18]``    177.552
+   ``mv_in_data[19]``    ``mv_out_data[19]``    178.064
+   ``mv_in_data[20]``    ``mv_out_data[20]``    178.576
+   ``mv_in_data[21]``    ``mv_out_data[21]``    179.088
+   ``mv_in_data[22]``    ``mv_out_data[22]``    179.600
+   ``mv_in_data[23]``    ``mv_out_data[23]``    180.112
+   ``mv_in_data[24]``    ``mv_out_data[24]``    180.624
+   ``mv_in_data[25]``    ``mv_out_data[25]``    181.136
+   ``mv_in_data[26]``    ``mv_out_data[26]``    181.648
+   ``mv_in_data[27]``    ``mv_out_data[27]``    182.160
+   ``mv_in_data[28]``    ``mv_out_data[28]``    182.672
+   ``mv_in_data[29]``    ``mv_out_data[29]``    183.184
+   ``mv_in_data[30]``    ``mv_out_data[30]``    183.696
+   ``mv_in_data[31]``    ``mv_out_data[31]``    184.208
+   ``ring_in_valid``     ``ring_out_valid``     323.728
+   ``ring_in_data[0]``   ``ring_out_data[0]``   324.240
+   ``ring_in_data[1]``   ``ring_out_data[1]``   324.752
+   ``ring_in_data[2]``   ``ring_out_data[2]``   325.264
+   ``ring_in_data[3]``   ``ring_out_data[3]``   325.776
+   ``ring_in_data[4]``   ``ring_out_data[4]``   326.288
+   ``ring_in_data[5]``   ``ring_out_data[5]``   326.800
+   ``ring_in_data[6]``   ``ring_out_data[6]``   327.312
+   ``ring_in_data[7]``   ``ring_out_data[7]``   327.824
+   ====================  =====================  ========
+
+The chain and the ring are each registered once inside an instance, and their hold
+is met inside the instance with the minimum input and output delays at 0, so
+abutted instances compose without hold repair between them. Skew between the clock
+pins of neighbouring instances comes off the crossing's margins, which flat timing
+of the pair gives.
+
+.. table:: Crossing from u_west to u_east, flat timing of the pair (run-6)
+
+   ======  ======================  =====================
+   Corner  Setup slack, ps         Hold slack, ps
+   ======  ======================  =====================
+   SS      380.5                   194.1
+   FF      646.4                   94.9
+   ======  ======================  =====================
+
+``tdf_pair`` places its instances at (8.64, 17.28) and (96.768, 17.28) um. It keeps
+a halo of 1.08 um outside the outer long edges and 2.16 um outside the short edges
+free of rows, cells and grid, because its margin straps otherwise ended 0.1 um from
+the north and south pins and left them no room to turn.
 
 Clocks
 ------
 
-``core_clk`` and ``ring_clk`` enter at the middle of the north edge. The core clock's
-insertion delay is held at SS, the corner of the 1.0 GHz target, and only measured at
-TT and FF. The clock tree is built inside the block, and the level above drives the
-clock pin only.
+``core_clk`` and ``ring_clk`` enter at the middle of the north edge, beside their
+resets. The clock tree is built inside the block, and the level above drives each
+clock pin only. ``core_clk`` first passes root buffers that bring the mean insertion
+delay to its target, and ``ring_clk`` drives its tree directly. The LEF marks both
+pins USE SIGNAL, and the timing models mark them as clock pins. The pair's tree
+builder took the clock pins of both instances as its sinks.
 
-.. table:: Core clock insertion delay of the final block (run-6)
+.. table:: Clock pins (run-6)
 
-   ======  =======  ===============  =======
-   Corner  Mean ps  Flops, ps        Skew ps
-   ======  =======  ===============  =======
-   SS      308.9    282.2 to 334.2   52.0
-   TT      244.4    222.4 to 266.2   43.8
-   FF      209.6    189.7 to 231.0   41.2
-   ======  =======  ===============  =======
+   ============  ======  ========  =====  ===================================
+   Pin           Edge    x, um     Layer  Input capacitance at SS, fF
+   ============  ======  ========  =====  ===================================
+   ``core_clk``  north   44.556    M5     1.37
+   ``ring_clk``  north   45.584    M7     8.69
+   ============  ======  ========  =====  ===================================
 
-Every flop lies inside the window of 270 to 350 ps at SS, and the registers on ports
-lie within -11.7 and +20.7 ps of the mean there.
+The core clock's insertion delay is held to 270 to 350 ps at every flop at SS, the
+corner of the 1.0 GHz target, and only measured at TT and FF. Its skew is held
+within 80 ps at every corner. Each figure lies midway between the early and the
+late arrival, with the derates and the clock port's driving cell of the functional
+constraints.
 
-Port timing
------------
+.. table:: Core clock insertion delay at the flops (run-6 final)
 
-The port budgets of the specification count from the mean clock arrival at the
-block's registers. The timing models include the block's insertion delay in every
-clock-to-output and setup or hold arc, so a level above that has registers of its
-own, with its tree balanced to the block's insertion delay, sees the budgets as
-stated. A level without registers of its own, such as ``tdf_pair``, has its budgets
-counted from the clock edge at its pins by the sign-off command's mean-arrival
-reference, which leaves out the instances' registers. Its port paths then carry
-the instances' whole insertion delay, so outputs read late and inputs short of hold
-by about that delay. The pair's own flat timing, which sees every register of both
-instances, judges its port budgets instead.
+   ======  ======  =======  =======  =======  =======  ======================
+   Corner  Flops   Min ps   Mean ps  Max ps   Skew ps  Port registers, ps
+                                                       from the mean
+   ======  ======  =======  =======  =======  =======  ======================
+   SS      13,097  282.2    308.9    334.2    52.0     -11.7 to +20.7
+   TT      13,097  222.4    244.4    266.2    43.8     -9.0 to +20.3
+   FF      13,097  189.7    209.6    231.0    41.2     -8.8 to +19.5
+   ======  ======  =======  =======  =======  =======  ======================
+
+The clock pins of the six banks arrive at 279.6 to 338.3 ps at SS (run-6), an
+estimate, since the bank model has a typical view only. The ring clock's mean
+arrival is 106.3 ps at SS, 79.9 ps at TT and 65.8 ps at FF, with its port registers
+within 3.4 ps of the mean at SS (run-6 sign-off). Both timing models of a corner
+also state the same clock tree path for each clock pin, without derates and without
+the driving cell, which therefore differs from these tables (``core_clk`` rise 270.0
+to 335.7 ps and ``ring_clk`` rise 77.5 to 88.6 ps at SS, run-6).
+
+The port budgets count from the mean arrival of the clock at the block's registers,
+and the models include the block's insertion delay in every clock-to-output, setup
+and hold arc. The SoC's tree must therefore treat each ``core_clk`` pin as a sink
+with an insertion delay of its own equal to the block's mean, 308.9 ps at SS
+(run-6), and balance its own registers that exchange data with an instance against
+the arrival at that pin plus this mean. The tree must also reach the four
+``core_clk`` pins with equal delay, since the chain crosses between them. The
+block's insertion falls to 244.4 ps at TT and 209.6 ps at FF (run-6), so a tree
+balanced at SS must be checked at the other corners too.
+
+``tdf_pair`` shows the root on its own, since it has no registers. Its tree is one
+BUFx12 at the middle of the north margin and one BUFx12 for each instance. In flat
+timing at SS the late edge reaches ``u_west``'s ``core_clk`` pin about 64 ps after
+the edge at the pair's pin (run-6). A level without registers of its own has its
+budgets counted from the clock edge at its pins by the sign-off command's
+mean-arrival reference, which finds no register inside the instances' views. Its
+port paths then carry the instances' whole insertion delay (see Open items). The
+pair's flat timing, which sees every register of both instances, judges its budgets
+instead, and so does ``make check-pair-views``, which times the pair on the late and
+early models at SS and FF in both modes. It counts the port delays from each
+instance's mean register arrival, the pair's clock arrival at the instance's
+``core_clk`` pin plus the block's mean flop insertion. On run-7 it meets setup and
+hold in functional mode at SS and FF on the chain, the ring and every port (input
+setup +41.6 ps, chain hold +146.7 ps at FF), and misses shift setup only on the
+paths from ``scan_en`` (see Scan).
+
+Port budgets
+------------
+
+The constraints give each port an external delay, counted from the mean clock
+arrival at the block's registers. The SoC's side of a path must fit inside it. Every
+minimum delay is 0. Inputs are driven by BUFx4_ASAP7_75t_R, and outputs see 10 fF,
+or 4 fF on the chain and the ring. The pattern ``results_*`` of the load line in the
+functional constraints also takes in the input ``results_tready``, so the block's
+own timing puts 10 fF on that input, which slowed its driving cell by 27 ps
+(run-6). The line is kept so that the release rebuilds its database exactly. The
+timing models and the Liberty check take no port load on inputs, and a level above
+that reuses the line must leave ``results_tready`` out of it.
+
+.. table:: External delays, functional mode
+
+   ==============================================================  ====  =======  ============
+   Ports                                                           Dir   Max, ps  Clock
+   ==============================================================  ====  =======  ============
+   ``costs_tdata``, ``tvalid``, ``tlast``, ``tuser``               in    450      ``core_clk``
+   ``costs_tready``                                                out   450      ``core_clk``
+   ``prefetch_tdata``, ``tvalid``, ``tlast``, ``tuser``            in    550      ``core_clk``
+   ``prefetch_tready``                                             out   550      ``core_clk``
+   ``results_tdata``, ``tvalid``, ``tlast``, ``tuser``             out   400      ``core_clk``
+   ``results_tready``                                              in    400      ``core_clk``
+   ``writeback_tdata``, ``tvalid``, ``tlast``, ``tuser``           out   550      ``core_clk``
+   ``writeback_tready``                                            in    550      ``core_clk``
+   ``mv_in_*``, ``mv_out_*``                                       both  350      ``core_clk``
+   ``scan_in[6:0]``, ``scan_out[6:0]``                             both  400      ``core_clk``
+   ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``  both  4,000    ``ring_clk``
+   ==============================================================  ====  =======  ============
+
+The reset pins are bounded to 1,000 ps from the pin to their synchronizers, and
+their hold is not timed. In shift mode the scan ports, ``scan_en``, the ring ports
+and both reset pins have 2,000 ps and every other port 550 ps of the 5 ns shift
+period.
+
+The flow times every stream input and ``mv_in_*`` 50 ps tighter than the table
+(``flow_input_margin``), to leave room for the port buffer and wire that a level
+above puts in front of each input pin. These came to about 40 ps in the pair, whose
+flat timing missed setup by 26.1 ps at SS behind ``prefetch_tuser`` and
+``writeback_tready`` (run-6). Sign-off and the hand-off constraints read the budgets
+as the table gives them. With the margin, flat timing of the pair reads -1.2 ps at
+SS on one endpoint (``e_prefetch_tvalid``, run-7), since the block's last stages
+gave back 7.8 ps of the 50 ps.
+
+Resets
+------
+
+Each clock has its own reset pin, asserted low and asynchronous at the pin. Each is
+synchronized by two registers in its own domain, and the ring reset is also
+synchronized into the core domain. The clocks must run during a reset. Both resets
+may be asserted together and in any order, and at power-up both must be asserted,
+because only the ring reset clears the handshakes of the configuration crossing.
+
+.. table:: Resets
+
+   ====================  ========================  =========================================================
+   Reset                 Minimum length            Effect
+   ====================  ========================  =========================================================
+   ``core_rst_n`` alone  8 ``core_clk`` cycles     clears the pipeline, window, vector store, chain register,
+                                                   status and the core's copy of the configuration; the core
+                                                   then reloads the held configuration by a fresh transfer
+                                                   before it accepts a cost or prefetch beat
+   ``ring_rst_n`` alone  4 ``ring_clk`` cycles     returns the ring registers to their defaults; the core
+                                                   keeps its applied values until a new write arrives
+   both                  both of the above         every register returns to its default
+   ====================  ========================  =========================================================
+
+From 3 cycles of its clock after a reset pin falls, the core reset holds every
+stream's ``tvalid`` and ``tready``, ``mv_out_valid`` and ``scan_out`` at 0, and the
+ring reset holds ``ring_out_valid`` at 0. An instance in core reset therefore
+passes no chain words to the instances east of it, and one in ring reset no ring
+bytes. Each ring node counts the bytes of a packet from its own ring reset, so the
+SoC must drive one ``ring_rst_n`` into all four instances and assert it only while
+no packet is on the ring. It drives one ``core_rst_n`` into all four as well, as
+``tdf_pair`` shares both resets between its two instances. A reset of one instance
+alone has not been simulated with other instances around it.
+
+Configuration of the four stripes
+---------------------------------
+
+An 8K frame is 7,680 columns wide. Each instance owns 1,920 columns and processes 32
+overlap columns on each side, 1,984 in all. The columns of the outer stripes that
+lie outside the frame are processed as well, and their results are of no use.
+Writeback carries the owned columns only, local tile columns 8 to 487.
+
+.. table:: Stripes of the four instances
+
+   ========  ===  =================  ============  ================  ===============  ===============
+   Instance  Hop  STRIPE_OFFSET      STRIPE_WIDTH  Processed         Owned columns    Block columns
+                                                   columns                            captured
+   ========  ===  =================  ============  ================  ===============  ===============
+   0 (west)  0    -32 (0xFFE0)       1984          -32 to 1951       0 to 1919        0 to 121
+   1         1    1888 (0x0760)      1984          1888 to 3871      1920 to 3839     118 to 241
+   2         2    3808 (0x0EE0)      1984          3808 to 5791      3840 to 5759     238 to 361
+   3 (east)  3    5728 (0x1660)      1984          5728 to 7711      5760 to 7679     358 to 479
+   ========  ===  =================  ============  ================  ===============  ===============
+
+``FRAME_WIDTH`` (7680, 0x1E00) and ``FRAME_HEIGHT`` (4320, 0x10E0) are the same in
+every instance and are written by broadcast, as are ``NOISE_MEAS`` and
+``NOISE_PROC``. After a ring reset every register holds its default, which already
+suits an 8K frame and instance 0, so after power-up only ``STRIPE_OFFSET`` of
+instances 1 to 3 must be written. A frame takes the configuration that has been
+applied at its prefetch frame start.
+
+The first frame after power-up goes as follows:
+
+#. With both clocks running, hold ``core_rst_n`` and ``ring_rst_n`` low on all four
+   instances for at least 8 ``core_clk`` and 4 ``ring_clk`` cycles.
+#. Release ``ring_rst_n`` and keep ``core_rst_n`` low. Wait 5 ``ring_clk`` cycles,
+   as the block bench does, so that every node's synchronized reset has ended.
+#. Send the packets of the table below into ``ring_in`` of instance 0, and wait
+   until each has come back from ``ring_out`` of instance 3.
+#. Release ``core_rst_n``. Each core reloads the configuration held on its ring side
+   and then raises ``costs_tready`` and ``prefetch_tready``, which takes about six
+   ``ring_clk`` cycles. The block bench's ``resets`` run applies this order.
+#. Send each instance the prior of the frame on its prefetch stream, 1,080 tile
+   rows of 248 beats, with ``prefetch_tuser`` on the first beat and
+   ``prefetch_tlast`` on the last beat of each tile row. No prior exists yet, so
+   any records will do. Records with the largest stored variance (exponent 13) give
+   the measurement most of the weight in the update.
+#. Send the vectors into ``mv_in`` of instance 0, 480 words a block row, the first
+   word of each block row with the row-start flag and the first of the frame also
+   with the frame-start flag. Block row b is sent after the first beat of block row
+   b - 1 has entered every instance and before the first beat of block row b is
+   offered to any of them.
+#. Send each instance its costs, 4,285,440 beats a frame with ``costs_tuser`` on
+   the first beat and ``costs_tlast`` on every 3,968th. Each result leaves 32
+   cycles after its cost beat while ``results_tready`` is 1, and the writeback
+   stream carries 240 beats a tile row.
+
+.. table:: Ring packets of the first frame
+
+   ========  ===============  =======  =====================  ===============  ===================
+   Packet    Target           Header   Data, low then high    Register, value  Returns from 3
+   ========  ===============  =======  =====================  ===============  ===================
+   1         all, broadcast   0x02     0x00, 0x1E             FRAME_WIDTH,     0x02, 0x00, 0x1E
+                                                              7680
+   2         all, broadcast   0x03     0xE0, 0x10             FRAME_HEIGHT,    0x03, 0xE0, 0x10
+                                                              4320
+   3         all, broadcast   0x01     0xC0, 0x07             STRIPE_WIDTH,    0x01, 0xC0, 0x07
+                                                              1984
+   4         instance 0       0x40     0xE0, 0xFF             STRIPE_OFFSET,   0xC0, 0xE0, 0xFF
+                                                              -32
+   5         instance 1       0x50     0x60, 0x07             STRIPE_OFFSET,   0xC0, 0x60, 0x07
+                                                              1888
+   6         instance 2       0x60     0xE0, 0x0E             STRIPE_OFFSET,   0xC0, 0xE0, 0x0E
+                                                              3808
+   7         instance 3       0x70     0x60, 0x16             STRIPE_OFFSET,   0xC0, 0x60, 0x16
+                                                              5728
+   ========  ===============  =======  =====================  ===============  ===================
+
+Packets 1 to 4 write the defaults and can be left out after a ring reset. They are
+needed when the frame size or the placement of the stripes changes without one.
+
+Ring between instances
+----------------------
+
+The ring carries bytes qualified by ``ring_in_valid``. A packet is three valid
+bytes, a header and then the data, low byte first, and idle cycles may separate
+them. Every node registers each byte once on ``ring_clk`` and passes it on, changed
+as the specification's ring operations give it, so a byte leaves instance 3 four
+``ring_clk`` cycles after it entered instance 0.
+
+.. table:: Ring header
+
+   ======  ==============================================================
+   Bits    Field
+   ======  ==============================================================
+   7:6     operation: 00 broadcast write, 01 write, 10 read, 11 response
+   5:4     hop count
+   3:0     register address
+   ======  ==============================================================
+
+A broadcast write is written by every node and arrives back unchanged. A write or a
+read carries the number of the instance it is meant for as its hop count. Each node
+that sees a hop count above 0 lowers it by one and passes the packet on. The node
+that sees 0 acts on it and turns it into a response (op 11, hop 0, the register
+address, and the new or the read value), which the nodes east of it pass
+unchanged. The two-bit hop count thus reaches exactly the four instances. A read
+of ``STAT_OVERRUN`` (address 9) of instance 2, for example, is the header 0xA9 and
+two bytes of any value, and it comes back as 0xC9 followed by the counter, low byte
+first. The addresses and registers are those of the specification, section
+Configuration ring and registers.
 
 Power
 -----
 
-The supply pins are the block's M7 straps, 0.544 um wide at a pitch of 10.8 um. The
-chip's M8 and M9 grid connects to them. The static IR drop budget is 0.8 % inside the
-block and 1.2 % in the level above, 2 % per rail together.
+Each instance has eight VDD and eight VSS straps on M7, 0.544 um wide and 10.8 um
+apart for each net, which are its supply pins. The chip's M8 and M9 grid connects to
+them.
+
+.. table:: Supply pins (tdf.lef, run-6)
+
+   ======  =====  ======  ============================  ===================
+   Net     Layer  Straps  Strap centres, x in um        Extent, y in um
+   ======  =====  ======  ============================  ===================
+   VDD     M7     8       3.720 + 10.8 k, k = 0 to 7    1.071 to 351.009
+   VSS     M7     8       3.080 + 10.8 k, k = 0 to 7    1.071 to 351.009
+   ======  =====  ======  ============================  ===================
+
+The block's sign-off computes power at TT only, from the activity of the bench's
+``workload`` run in functional mode at 1.0 GHz. No figure at SS exists for run-6.
+Activity comes from a run without cell delays, so glitch power is left out, and the
+banks' power is only what their model states, so the power and the drop are
+estimates.
+
+.. table:: Power of one instance, TT, run-6 sign-off (estimate)
+
+   =====================================  ==========
+   Item                                   Value
+   =====================================  ==========
+   total                                  71.05 mW
+   banks                                  34.97 mW
+   clock network                          10.71 mW
+   leakage                                0.96 mW
+   current at 0.70 V                      101.5 mA
+   four instances, power                  284.2 mW
+   four instances, current at 0.70 V      406.0 mA
+   =====================================  ==========
+
+The static drop is shared between the levels. ``tdf`` may drop 0.8 % of the supply
+from its M7 straps to its cells, the level above 1.2 % from the bumps to those
+straps, and the two together 2 % on each rail. The limit of ``tdf_pair`` is that
+1.2 %, and an SoC grid that takes its place is held to the same.
+
+.. table:: Static drop (estimate)
+
+   ===========  ===========================  =======  ==============================================
+   Level        Span                         Limit    Result
+   ===========  ===========================  =======  ==============================================
+   ``tdf``      M7 straps to the cells       0.8 %    VDD 0.47 % (3.31 mV), VSS 0.52 % (3.61 mV) of
+                                                      0.70 V, passed (run-6 sign-off)
+   above        bumps to the M7 straps       1.2 %    ``tdf_pair`` own check: VDD 0.81 %, VSS 0.78 %
+                                                      of 0.63 V (run-6 currents)
+   together     bumps to the cells, each     2 %      ``tdf_pair`` own check with the block's drop:
+                rail                                  VDD 1.34 %, VSS 1.35 % of 0.63 V (run-6
+                                                      currents)
+   ===========  ===========================  =======  ==============================================
+
+``tdf_pair`` feeds its M8 and M9 grid from bumps on a 21.6 um grid, twice the pitch
+of its top straps, with VDD and VSS alternating (162 bumps). Its own drop check
+(``make check-pair-ir``) solves that grid and its vias down to the M7 pins of both
+instances. Each instance draws at every M7 site of its pins the current that the
+block's own IR run passes there into M6, so the current is spread as the block
+spreads it. The currents are those of the block's sign-off run at TT, not scaled to
+SS, and every drop is given as a share of the SS supply, 0.63 V. The block's worst
+drop is added for the figure of both levels together. An SoC grid must be checked in
+the same way to be compared with the 1.2 %. The sign-off's own analysis of the pair
+still draws each instance's whole current at the instance's centre (see Open items),
+so its figure measures the few grid segments next to that node.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
-core-clock flops and chain 7 the ring-clock flops, and the scan outputs read 0 while
-``scan_en`` is 0. In shift mode both clock ports carry the 200 MHz shift clock and
-``scan_en`` and ``scan_mode`` are 1, which opens every clock gate and bypasses the
-reset synchronizers.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in each instance. Each flop's
+QN feeds the next SI, so every stage inverts, and the last QN leaves through an AND
+with ``scan_en``, so ``scan_out`` reads 0 while ``scan_en`` is 0. The eight AND gates
+sit at their ``scan_out`` pins and take ``scan_en`` from a branch split at its port,
+and the scan flops and clock gates take it from a buffer of their own
+(``flow/tdf/scan_stitch.tcl``). The arcs from ``scan_en`` to ``scan_out`` therefore
+no longer run through the scan enable tree, whose leaves lay 2.2 ns from the port at
+SS, with 218.8 ps between the early and the late arrival (run-6). The chain order is
+written to ``build/tdf/scan_chains.txt``, which is not among the hand-off views.
+
+.. table:: Scan chains (run-6)
+
+   =====  ============  ======
+   Chain  Clock         Flops
+   =====  ============  ======
+   0      ``core_clk``  1,870
+   1      ``core_clk``  1,870
+   2      ``core_clk``  1,871
+   3      ``core_clk``  1,870
+   4      ``core_clk``  1,871
+   5      ``core_clk``  1,870
+   6      ``core_clk``  1,871
+   7      ``ring_clk``  289
+   =====  ============  ======
+
+The first stages of the nine synchronizers are plain flops and lie on no chain. In
+shift mode both clock ports carry the 200 MHz shift clock and ``scan_en`` and
+``scan_mode`` are 1, which opens every clock gate and bypasses the reset
+synchronizers, so the tester controls both resets. A load of the longest chain
+takes 1,871 shift cycles (run-6). The own scan shift check passed on every chain of
+the run-6 netlist, and the sign-off's equivalence checks compared the netlist with
+``scan_en`` at 0 only.
+
+The shift constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free, with an
+input delay of 0 to 2,000 ps. OpenSTA passes no clock edge through a clock gate
+whose SE is held at 1, and with ``scan_en`` held, 12,122 of the 13,397 registers had
+no clock in shift mode (run-6). With ``scan_en`` free, the functional D paths are
+timed at the shift clock as well, which is harmless at 200 MHz, and hold between
+the two clocks is not timed in this mode. A level above timed with OpenSTA must
+leave ``scan_en`` free in shift mode too, as the pair's shift constraints do. The
+mode check (``make check-modes``) counts the registers with a clock and the timed
+endpoints in each mode at SS and FF. It fails when a register has no clock, or when
+shift mode leaves untimed a register that functional mode times. On run-7 every
+one of the 13,397 registers has a clock and is timed in both modes at SS and FF.
+Timed in full, the scan enable network misses its shift budget: with 2 ns of input
+delay its paths to the SE pins reach 1,293 pins of the block up to 451.6 ps late at
+SS, and 11 pins near the port 17.7 ps too early at FF. A level above must give
+``scan_en`` that much more time until the block's flow builds the network to its
+budget (see Open items).
+
+Open items
+----------
+
+The release has the following open items, each in the sign-off's list of open
+items or in the README's status.
+
+.. table:: Open items of the release
+
+   ================================  ======================================================  ==========================================
+   Item                              Figure (run-7)                                          Stand-in
+   ================================  ======================================================  ==========================================
+   ``tdf:slack``, shift              the scan enable network misses its shift budget:        none; the flow must time ``scan_en`` at
+                                     setup -451.6 ps on 1,293 SE pins at SS, hold -17.7 ps   the shift period
+                                     on 11 pins at FF
+   ``tdf:electrical``                ``scan_en`` meets the scan output gates with no port    none
+                                     buffer
+   ``clock_insertion``               45 flops up to 353.7 ps at SS against 350 ps            none
+   ``liberty_vs_flat``               2 of 6,768 arcs over 10 ps, ``ring_out_data[7]`` at SS  none; the gap may lie in the check
+                                     (11.3 ps)
+   ``flat_timing_pair``              func setup -1.2 ps at SS on one endpoint behind         none
+                                     ``e_prefetch_tvalid``; shift setup -1,610.4 ps behind
+                                     ``scan_en``
+   ``tdf_pair:slack``                tool: row, the budgets counted from the clock edge at   the pair on the timing models (``make
+                                     the pair's pins                                         check-pair-views``): func met, shift
+                                                                                             misses only behind ``scan_en``
+   ``tdf_pair:parasitics``           tool: row, the 42 abutted chain and ring nets taken as  flat timing of the pair, which checks that
+                                     unrouted                                                exactly these inputs lack a wire
+   ``tdf_pair:ir``                   tool: row, each instance's current at one node          the pair's own drop check (``make
+                                                                                             check-pair-ir``): VDD 0.81 %, VSS 0.78 %
+   pair mutants                      28 of 30 and 20 of 20 control; the two survivors        none
+                                     (a warp ``slots_used`` bit, ``a_odd``) are argued
+                                     equivalent under legal traffic, not proved
+   ================================  ======================================================  ==========================================

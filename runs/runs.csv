@@ -30,3 +30,11 @@ run-6,global_route,-2.7,-4.7,5.8,0,,13317.8,dfafe60-dirty
 run-6,route,11.7,0.0,-4.5,,0,24798.6,dfafe60-dirty
 run-6,eco,-6.7,-12.2,6.3,,0,24798.6,dfafe60-dirty
 run-6,final,16.7,0.0,2.6,,0,24798.6,dfafe60-dirty
+run-7,global_place,-82.7,-1816.4,12.2,,,12211.2,6f7337c-dirty
+run-7,detail_place,-80.3,-2251.6,11.8,,,12211.2,6f7337c-dirty
+run-7,clock,-28.6,-1291.4,-18.1,,,13404.3,6f7337c-dirty
+run-7,global_route,-36.0,-311.0,-8.5,0,,13420.1,6f7337c-dirty
+run-7,route,-14.5,-36.5,-2.0,,0,24798.6,6f7337c-dirty
+run-7,eco,-12.7,-24.4,7.3,,0,24798.6,6f7337c-dirty
+run-7,final,-7.8,-7.9,-7.5,,0,24798.6,6f7337c-dirty
+run-7,hold,-7.8,-7.9,6.1,,0,24798.6,6f7337c-dirty

@@ -66,6 +66,11 @@ def read_netlist(path):
 def cell_models(work, flavours):
     kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell"
     models = []
+    for path in OWN_MODELS:
+        if not path.is_file():
+            raise CannotRun(f"missing {path}")
+    # the own models replace the kit's modules of the same name (the R clock gate)
+    own = set(re.findall(r"^module\s+(\w+)", "".join(path.read_text() for path in OWN_MODELS), flags=re.M))
     for flavour in sorted(flavours):
         for name in KIT_MODELS:
             source = kit / name
@@ -74,13 +79,12 @@ def cell_models(work, flavours):
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", source.read_text())
             text = re.sub(r"// Additional timing gates.*?(?=\tspecify)", "", text, flags=re.S)
             text = re.sub(r"\bbuf \((QN?), ", r"buf #0.02 (\1, ", text)
+            for module in own:
+                text = re.sub(rf"^module {module}\b.*?^endmodule\b", "", text, flags=re.S | re.M)
             copy = work / f"{flavour}_{name}"
             copy.write_text(text)
             models.append(copy)
-    for path in OWN_MODELS:
-        if not path.is_file():
-            raise CannotRun(f"missing {path}")
-        models.append(path)
+    models.extend(OWN_MODELS)
     return models
 
 

@@ -56,6 +56,13 @@ modes = ["func"]
 reason = "the ring reset enters the core domain through a synchronizer of its own"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_core.first_stage"]
+modes = ["shift"]
+reason = "scan mode bypasses the ring-side synchronizer, so the ring reset pin reaches the core's reset synchronizer directly; shift constraints leave scan_en free, which exposes that D path"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.config_held", "u_config.status_held", "u_config.held_phase"]
 reason = "held configuration, status and reload phase, sampled only after the synchronized request or acknowledge of the same handshake"

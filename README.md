@@ -11,72 +11,38 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-6: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-7: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the final routed `tdf` of run-6, north at the top, with M3
-to M7: the M5 to M7 supply straps, the signal wires of the logic column, and the M7
-wires that cross the bank column on the east edge. `runs/tdf_units.png` shows the
-placed registers by unit.
+The picture shows the final routed `tdf` of run-7, north at the top, with M3 to M7:
+the M5 to M7 supply straps, the signal wires of the logic column, and the M7 wires
+that cross the bank column on the east edge. `runs/tdf_units.png` shows the placed
+registers by unit.
 
 Status
 ------
 
-**`tdf` is signed off** (SIGNOFF PASS, 28 passed, run-6); **`tdf_pair` is not**.
-The RTL is frozen at 54a8b42, with one later change to two assertions (see the
-specification, section RTL freeze). Figures come from run-6 (`runs/run-6.rst`),
-built from the flow of commit afe9385 (its stage rows say `dfafe60-dirty`, the
-commit that synthesis saw), and from its sign-off runs, recorded in
-`runs/signoff.csv`.
+The project's sign-off is the installed `signoff` command; only SIGNOFF PASS is
+signed off. **Neither level is signed off at run-7.** Figures come from run-7
+(`runs/run-7.rst`), built from synthesis with the flow of commit 6f7337c and the
+last stages of commit 7fc177c, and from its sign-off runs, recorded in
+`runs/signoff.csv`. The figures come from that build and from sign-off runs made on
+it with the configuration of the commit that carries this README.
 
-Closed:
-- RTL of every unit, bit-exact against the reference model on all ten cases; the
-  writeback buffer is four beats, the most that its reservation lets it hold.
-- `tdf`: scan stitching, clock tree, global and detailed route, a routed ECO (leaf
-  delays and sizes, tie cells, slew, setup and hold repair, hold of the reset inputs
-  in shift mode, every net routed again) and a last routed stage (SLVT swaps on the
-  worst paths, far flops moved to a nearer clock leaf, slew, the changed nets routed
-  again), all at 0 violations, then fill, extraction, GDS, abstract LEF, Liberty at
-  SS, TT and FF (each in its own session), netlist and SPEF. `make eco` writes the
-  final database.
-- `signoff run signoff/tdf.toml`: SIGNOFF PASS, setup +13.7 ps, hold +2.6 ps, every
-  mode and corner, with equiv, lvs, drc, ir, gatesim, rtl, mutants, crossings,
-  clocks and electrical among the passes.
-- Own checks on the final block: scan shift through every chain, four-state reset,
-  SLVT share (2.70 %), and insertion delay (282.2 to 334.2 ps at SS, skew 52.0, 43.8
-  and 41.2 ps at SS, TT and FF, port registers within -11.7 and +20.7 ps of the mean).
-- `tdf_pair` routed to 0 violations with a GDS on the final views. Its sign-off run
-  ends SIGNOFF OPEN with 25 passed (drc, lvs, gatesim, mutants, crossings,
-  constrained, levels and the rest); its three open items are `tool:` rows.
-- The pair bench runs the block's tests on both instances (10 runs, 8.4 s), and
-  the pair's mutants pass: 27 of 30 caught, 15 of 20 control.
-- CI (`make ci`, 17 steps): passed on 6a19ee9 in a clean clone (17 passed, 0 failed).
-  The commit after it changes only this README.
-
-Open (each in `signoff/pending`):
-- `tdf_pair` sign-off, as `tool:` rows: port budgets (the mean-arrival reference
-  finds no register inside the instances' views, so output setup reads -191.8 ps
-  and input hold -257.2 ps at SS), the 42 abutted chain and ring nets taken as
-  unrouted, and IR drop (each instance's whole 71 mW drawn at one node reads 9.7 %
-  on VDD against 1.2 %). Flat timing of the pair stands in for the first two; no own
-  check stands in for the drop yet.
-- Flat timing of the pair: setup -26.1 ps at SS on 326 endpoints behind the pair's
-  inputs (`prefetch_tuser`, `writeback_tready`), where the pair's port buffer and
-  wire come on top of the block's own input budget. The block needs that margin on
-  its inputs. Hold and shift meet, and the abutted chain crosses with 94.9 ps of hold
-  at FF. In shift mode the check leaves `scan_en` free, since OpenSTA passes no
-  clock through a clock gate held open by it.
-- The block's Liberty views against its flat timing: 677 of 6,768 arcs differ by more
-  than 10 ps, 664 of them because each view's one clock-to-output table is the late
-  arrival, which overstates the early arrival by up to 39.3 ps (218.8 ps on
-  `scan_en` to `scan_out[7]`), so hold at a level above reads optimistic through the
-  views. `results_tready` setup reads up to 27.3 ps below flat.
-- One mutant of the block survives its bench: bit 13 of the 16-bit overrun counter.
-- The pair bench: apart from `workload`, `stalls` and `ring`, both instances carry
-  the same case and configuration; its configuration sweeps are shorter than the
-  block bench's; 3 mutants and 5 control mutants survive at the pair (listed in
-  `runs/run-6.rst`); and its test procedures repeat much of the block bench's.
-- The final stage's search for changed nets repeats the ECO's (`flow/tdf/final_swap.tcl`
-  and `flow/tdf/routed_eco.tcl`).
+- `tdf`: SIGNOFF OPEN, 26 passed, open: slack and electrical, both on the scan
+  enable network in shift mode. Functional mode meets setup (+15.7 ps at SS) and hold
+  (+6.1 ps at FF), and drc, lvs, equiv, ir, gatesim, mutants, crossings and clocks
+  pass. Run-6 had passed, but its shift mode held `scan_en` at 1,
+  which left 12,122 of 13,397 registers without a clock in OpenSTA. Timed in full,
+  the scan enable network misses its shift budget (below), so the release waits
+  for a flow that builds that network to timing.
+- `tdf_pair`: SIGNOFF FAIL at run-7 on `levels` alone, which ran before the
+  block's own run had finished. Run again on its own after it, `levels` is open,
+  since the block is open. Its other open items are its three `tool:` rows, each
+  with an own check in its place; the pair's own drop check passes, and the pair on
+  the views and flat timing pass in functional mode and miss in shift mode behind
+  `scan_en` (below).
+- Release 1.0 is not made: `signoff run signoff/tdf.toml --release` cannot pass
+  while the block has open items, so it was not run at run-7.
 
 Targets
 -------
@@ -85,20 +51,70 @@ Targets
 |---|---|---|---|
 | throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | setup +13.7 ps, sign-off | run-6 final |
-| hold | 8 ps uncertainty | +2.6 ps, sign-off, every mode and corner | run-6 final |
-| cells | planned 100,000 | 86,542 synthesized | run-6 |
-| outline | 4:1, 54% start | 88.128 x 352.08 um (31,028 um2), 54.5% | run-6 |
-| SLVT share | at most 25% | 2.70% | run-6 final |
-| insertion delay, skew | 270 to 350 ps, 80 ps | 282.2 to 334.2 ps; 52.0 / 43.8 / 41.2 ps | run-6 final |
-| static IR drop | 0.8% in `tdf`, 1.2% in `tdf_pair` | `tdf` passes; pair 9.7 % at one node (`tool:` row) | run-6 sign-off |
-| DRC, LVS | no class beyond a stock block's | both pass | run-6 sign-off |
-| Liberty against flat timing | 10 ps | 677 of 6,768 arcs over | run-6 final |
-| flat timing of the pair | setup and hold, every mode | setup -26.1 ps at SS on pair inputs; hold met | run-6 final |
+| core clock | 1.0 GHz at SS | func setup +15.7 ps; shift setup -451.6 ps on `scan_en` at SS | run-7 sign-off |
+| hold | 8 ps uncertainty | func +6.1 ps at FF; shift -17.7 ps on `scan_en` at FF | run-7 sign-off |
+| cells | planned 100,000 | 87,880 synthesized | run-7 |
+| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-7 |
+| SLVT share | at most 25 % | 3.35 % | run-7 own check |
+| insertion delay | 270 to 350 ps at SS | 290.5 to 353.7 ps, 45 flops above 350 ps | run-7 own check |
+| skew | 80 ps | 63.2, 56.2, 53.3 ps at SS, TT, FF | run-7 own check |
+| static IR drop, `tdf` | 0.8 % | VDD 0.52 %, VSS 0.57 % (typical corner) | run-7 sign-off |
+| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.32 % and 1.35 % | run-7 own check |
+| DRC, LVS | no class beyond a stock block's | both pass | run-7 sign-off |
+| Liberty against flat timing | 10 ps, every port arc | SS 2 of 2,256 arcs over (11.3 ps, `ring_out_data[7]`), TT and FF none | run-7 own check |
+| two abutted instances on the models | setup and hold | func met at SS and FF (inputs +41.6 ps, chain hold +146.7 ps at FF); shift misses on `scan_en` | run-7 own check |
+| flat timing of the pair | setup and hold, every mode | func setup -1.2 ps at SS (one endpoint), hold met (+6.1 ps FF); shift setup -1,610.4 ps on `scan_en` | run-7 own check |
+| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-7 own check |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-6 final |
-| outputs known after reset | no control output unknown | met on the final netlist | run-6 final |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-7 own check |
+| outputs known after reset | no control output unknown | met on the final netlist | run-7 own check |
 
+Closed
+------
+
+- RTL of every unit, bit-exact against the reference model on every case. The
+  stream markers leave straight from flops since run-7 (specification, section
+  RTL freeze).
+- Benches: the block's 11 runs and the pair's 10 pass; every procedure is shared,
+  and each pair instance carries its own case, configuration and stalls. Mutants:
+  30 of 30 at the block, 28 of 30 and 20 of 20 control at the pair.
+- `tdf` to GDS: synthesis, scan, floorplan, placement, clock tree, routing, a
+  routed ECO, a last stage of threshold swaps and clock sink moves, and a hold stage
+  of threshold swaps, at 0 routing violations. Views: LEF, and a late and an early
+  Liberty view at each of SS, TT and FF; `make handoff` collects the hand-off set.
+- Own checks on the final block: scan shift, four-state reset, SLVT share, mode
+  coverage (shift reaches every register) and the skew limit pass.
+- `tdf_pair` routed to 0 violations with a GDS on the final views.
+- CI (`make ci`, 17 steps): passed on e64a6cb in a clean clone (17 passed, 0
+  failed, 22 minutes on a loaded machine). Later commits change only the routed
+  stages, which CI does not run, the sign-off configuration and the documents.
+
+Open
+----
+
+Each is a row of `signoff/pending`.
+
+- Shift timing of the scan enable network (`tdf:slack:setup/shift/*`,
+  `tdf:slack:hold/shift/*`): with `scan_en` free in shift mode its paths to the SE
+  pins are timed for the first time, and the tree, which the flow built for slew
+  alone, misses the 2 ns input budget by 451.6 ps on 1,293 pins at SS and hold by
+  17.7 ps on 11 pins at FF. The flow must time `scan_en` at the shift period.
+- `scan_en` meets the scan output gates with no port buffer
+  (`tdf:electrical:port_buffers`).
+- Insertion delay (`clock_insertion`): 45 flops up to 353.7 ps at SS against 350 ps.
+  The tree came out 20 ps later than run-6's, and the last stage's moves to an
+  earlier leaf overloaded that leaf.
+- Liberty against flat (`liberty_vs_flat`): 2 of 6,768 arcs over 10 ps, both
+  `ring_out_data[7]` at SS (11.3 ps); the ring outputs' gap may lie in the check.
+- Flat timing of the pair (`flat_timing_pair`): func setup -1.2 ps at SS on one
+  endpoint behind `e_prefetch_tvalid`, and shift setup behind `scan_en` (the
+  block's scan enable tree above, with the pair's buffering on top).
+- `tdf_pair` sign-off, `tool:` rows: port budgets (`tdf_pair:slack`, the
+  mean-arrival reference finds no register inside a view), the abutted nets
+  (`tdf_pair:parasitics`, taken as unrouted), and IR drop (`tdf_pair:ir`, each
+  instance's current drawn at one node). Their own checks: `make check-pair-views`
+  (func passes at SS and FF on chain, ring, inputs and outputs; shift fails only on
+  `scan_en`), flat timing of the pair, and `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes).
 
 Layout of the repository
 ------------------------
@@ -131,10 +147,13 @@ Running
 | `make ci` | the landing checks that CI runs (`.ci/run` calls it) |
 | `make synth`, `make place` | synthesis and placement of `tdf` in `build/tdf/` |
 | `make clock`, `make route`, `make gds`, `make views` | the tree, routing (into `build/tdf/route/`), GDS and hand-off views of `tdf` |
-| `make eco` | the ECO on the routed `tdf` (into `build/tdf/eco/`) and the last routed stage, which writes its final database, netlist and SPEF |
+| `make eco` | the ECO on the routed `tdf` (into `build/tdf/eco/`), the last routed stage (into `build/tdf/swap/`) and the hold stage, which writes the final database, netlist and SPEF |
 | `make pair` | the floorplan, routing and GDS of `tdf_pair` on the views of `tdf` |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the own checks (not in CI); `SIGNOFF_RECORD=--record` records the figures |
-| `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` |
+| `make own-checks`, `make scan-shift` | the own checks on the routed `tdf` and on the pair (flat timing, the pair on the views) |
+| `make check-modes` | registers with a clock and timed endpoints in func and shift mode at SS and FF |
+| `make check-pair-ir` | the drop of the pair's own grid, after the block's sign-off run |
+| `make handoff` | the hand-off set in `build/handoff/`: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and a manifest |
 | `make synth-pair` | synthesis of `tdf_pair` |
 | `make early` | `signoff run --early` on the placed `tdf` and the synthesized `tdf_pair` |
 | `make early-views` | LEF and Liberty views of `tdf` from its CI placement, for the pair's early run |
