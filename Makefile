@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -116,6 +116,12 @@ $(TDF)/final.gds: $(TDF)/final.odb $(TDF)/klayout.lyt
 # hand-off set, every file from the final database
 handoff: $(TDF)/final.gds views
 	bash scripts/handoff.sh $(TDF) $(VIEWS) build/handoff
+
+# the hand-off must refuse a view written from another database
+test-handoff: $(TDF)/final.gds views
+	python3 tests/cases/handoff/stale_view.py $(VIEWS) $(TDF)/stale_views
+	! bash scripts/handoff.sh $(TDF) $(TDF)/stale_views $(TDF)/stale_handoff > $(TDF)/stale_handoff.log 2>&1
+	grep -q '^FAIL .*liberty_SS.log was not written from' $(TDF)/stale_handoff.log
 
 # views for the level above
 $(VIEWS)/tdf.lef: $(TDF)/final.odb $(TDF)/views.sig

@@ -240,3 +240,7 @@ failed on its bad input as it should, and make ended with 0. ``test-check-modes`
 written: the mode check failed with 12,122 of 13,397 registers without a clock
 when ``scan_en`` was held at 1, and the drop check failed with one VSS bump left
 (85.07 %).
+
+``make handoff`` collected the hand-off set from the final database (manifest in
+``build/handoff/manifest.txt``), and ``make test-handoff`` showed it refusing a copy
+of the views whose SS log names another database.
