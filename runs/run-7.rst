@@ -244,3 +244,16 @@ when ``scan_en`` was held at 1, and the drop check failed with one VSS bump left
 ``make handoff`` collected the hand-off set from the final database (manifest in
 ``build/handoff/manifest.txt``), and ``make test-handoff`` showed it refusing a copy
 of the views whose SS log names another database.
+
+Left for the next build
+-----------------------
+
+- Time ``scan_en`` at the shift period in the flow, with its input delays, and
+  give the scan output gates a buffer behind the port.
+- Aim the root delay lower, and drop the late-flop moves of the last stage, which
+  made the latest flops later here.
+- The hold stage writes its outputs with the same commands as the end of
+  ``route_and_finish`` in ``flow/common/timing.tcl``. They were not shared, since a
+  change of that file reruns every stage from the clock tree on.
+- The block's functional SDC's ``set_load`` pattern ``results_*`` also loads the
+  input ``results_tready``.

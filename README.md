@@ -116,6 +116,24 @@ Each is a row of `signoff/pending`.
   (func passes at SS and FF on chain, ring, inputs and outputs; shift fails only on
   `scan_en`), flat timing of the pair, and `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes).
 
+Also open or weak, outside the sign-off's list:
+
+- `make signoff` was not run from a clean checkout with an empty `build/`. Run-7
+  rebuilt every stage from synthesis in the existing build folder, since the RTL
+  had changed, and its last stage's outputs were moved into `build/tdf/swap/` when
+  the hold stage was added after it, without running that stage again
+  (`runs/run-7.rst`).
+- The block's functional SDC puts its 10 fF output load on the input
+  `results_tready` too, through the pattern `results_*`; it is kept so that the
+  next build starts from the constraints that this one used.
+- The pair's IR check now reads its worst point (VSS 3.97 %) at the clock root in
+  the north margin, next to `u_east`; whether that is the instance's single current
+  node was not checked, and the own drop check leaves the margin's cells out.
+- Two pair mutants survive (a warp `slots_used` bit and `a_odd` in the prior-store
+  writer), argued equivalent under legal traffic but not proved; the pair's
+  configuration sweeps are shorter than the block's.
+- Release 1.0 is not made.
+
 Layout of the repository
 ------------------------
 
