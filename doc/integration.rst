@@ -658,8 +658,8 @@ items or in the README's status.
    ``tdf:electrical``                ``scan_en`` meets the scan output gates with no port    none
                                      buffer
    ``clock_insertion``               45 flops up to 353.7 ps at SS against 350 ps            none
-   ``liberty_vs_flat``               2 of 6,768 arcs over 10 ps, ``ring_out_data[7]`` at SS  none; the gap may lie in the check
-                                     (11.3 ps)
+   ``liberty_vs_flat``               2 of 6,768 arcs over 10 ps, ``ring_out_data[7]`` at SS  none; a level above should add 12 ps to
+                                     (11.3 ps)                                               the ring outputs at SS
    ``flat_timing_pair``              func setup -1.2 ps at SS on one endpoint behind         none
                                      ``e_prefetch_tvalid``; shift setup -1,610.4 ps behind
                                      ``scan_en``

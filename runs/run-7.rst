@@ -154,10 +154,12 @@ fault: the block's ``set_load 10`` on ``results_*`` also loads the input
 now takes the load off the inputs, and those rows read 0.0 ps. The block's sign-off
 SDC keeps the pattern, since changing it would change the database that this run
 built; it only slows the driving cell of ``results_tready`` in sign-off. The ring
-outputs still read 7 to 11 ps below flat at SS. A plain session of
-``ring_out_data[7]`` with the views' constraints reads 289.6 ps, the view's
-figure, so the gap may lie in the check's own measurement of those paths; this is
-not settled.
+outputs still read 7 to 11 ps below flat at SS. In the check's session the output
+buffer of ``ring_out_data[7]`` drives 7.9 fF: 3.9 fF of the block's own wire from
+the buffer, 16 um from the pin, and the 4 fF load. The view's table is indexed by
+the net's total capacitance, so it probably takes the block's wire as part of the
+load that a level above gives, and reads that wire's delay short. This is not
+settled; output buffers at their pins would remove it.
 
 .. table:: Own checks, run-7 final database
 
@@ -257,3 +259,9 @@ Left for the next build
   change of that file reruns every stage from the clock tree on.
 - The block's functional SDC's ``set_load`` pattern ``results_*`` also loads the
   input ``results_tready``.
+- The flow's SPEF of the last two stages has no parasitics for four loaded nets,
+  among them ``clknet_leaf_33_core_clk_regs`` and ``clknet_leaf_37_core_clk_regs``
+  (``report_parasitic_annotation``), which the ECO's SPEF had; the sign-off's own
+  extraction annotates them, and its LVS and routing checks pass. The own checks
+  and the views, which read the flow's SPEF, leave those wires out. The cause was
+  not found.

@@ -105,7 +105,8 @@ Each is a row of `signoff/pending`.
   The tree came out 20 ps later than run-6's, and the last stage's moves to an
   earlier leaf overloaded that leaf.
 - Liberty against flat (`liberty_vs_flat`): 2 of 6,768 arcs over 10 ps, both
-  `ring_out_data[7]` at SS (11.3 ps); the ring outputs' gap may lie in the check.
+  `ring_out_data[7]` at SS (11.3 ps), probably the 3.9 fF of wire between the ring
+  output buffers and their pins, which the views' tables count as outside load.
 - Flat timing of the pair (`flat_timing_pair`): func setup -1.2 ps at SS on one
   endpoint behind `e_prefetch_tvalid`, and shift setup behind `scan_en` (the
   block's scan enable tree above, with the pair's buffering on top).
@@ -132,6 +133,12 @@ Also open or weak, outside the sign-off's list:
 - Two pair mutants survive (a warp `slots_used` bit and `a_odd` in the prior-store
   writer), argued equivalent under legal traffic but not proved; the pair's
   configuration sweeps are shorter than the block's.
+- The flow's extraction of the final database leaves four loaded nets without
+  parasitics, among them two register-tree leaves (`clknet_leaf_33_core_clk_regs`
+  and `clknet_leaf_37_core_clk_regs`, both changed by the last stage), although the
+  sign-off's own extraction annotates every loaded net and its LVS and routing
+  checks pass. The own checks and the views read the flow's SPEF, so their figures
+  for the flops on those leaves leave out the leaf wires. The cause was not found.
 - Release 1.0 is not made.
 
 Layout of the repository
