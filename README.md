@@ -85,9 +85,9 @@ Closed
 - Own checks on the final block: scan shift, four-state reset, SLVT share, mode
   coverage (shift reaches every register) and the skew limit pass.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`, 17 steps): passed on e64a6cb in a clean clone (17 passed, 0
-  failed, 22 minutes on a loaded machine). Later commits change only the routed
-  stages, which CI does not run, the sign-off configuration and the documents.
+- CI (`make ci`, 17 steps): passed on 0754fbb in a clean clone (17 passed, 0
+  failed, 15 minutes). The later commits change only this README, the run record,
+  the integration notes and `signoff/pending`.
 
 Open
 ----
