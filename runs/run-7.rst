@@ -259,9 +259,8 @@ Left for the next build
   change of that file reruns every stage from the clock tree on.
 - The block's functional SDC's ``set_load`` pattern ``results_*`` also loads the
   input ``results_tready``.
-- The flow's SPEF of the last two stages has no parasitics for four loaded nets,
-  among them ``clknet_leaf_33_core_clk_regs`` and ``clknet_leaf_37_core_clk_regs``
-  (``report_parasitic_annotation``), which the ECO's SPEF had; the sign-off's own
-  extraction annotates them, and its LVS and routing checks pass. The own checks
-  and the views, which read the flow's SPEF, leave those wires out. The cause was
-  not found.
+- Two register-tree leaf buffers (``clkbuf_leaf_33_core_clk_regs`` and
+  ``clkbuf_leaf_37_core_clk_regs``) and two repair buffers (``place4553``,
+  ``place4554``) drive nothing, since the last stage moved every flop of those
+  leaves elsewhere; ``report_parasitic_annotation`` lists their nets as unannotated
+  drivers. They should be removed.

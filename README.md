@@ -133,12 +133,10 @@ Also open or weak, outside the sign-off's list:
 - Two pair mutants survive (a warp `slots_used` bit and `a_odd` in the prior-store
   writer), argued equivalent under legal traffic but not proved; the pair's
   configuration sweeps are shorter than the block's.
-- The flow's extraction of the final database leaves four loaded nets without
-  parasitics, among them two register-tree leaves (`clknet_leaf_33_core_clk_regs`
-  and `clknet_leaf_37_core_clk_regs`, both changed by the last stage), although the
-  sign-off's own extraction annotates every loaded net and its LVS and routing
-  checks pass. The own checks and the views read the flow's SPEF, so their figures
-  for the flops on those leaves leave out the leaf wires. The cause was not found.
+- Two register-tree leaf buffers (`clkbuf_leaf_33_core_clk_regs` and
+  `clkbuf_leaf_37_core_clk_regs`) and two repair buffers (`place4553`, `place4554`)
+  drive nothing: the last stage moved every flop of those leaves to other leaves
+  and left the buffers in place. They should be removed.
 - Release 1.0 is not made.
 
 Layout of the repository
