@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [get_ports {costs_tready prefetch_tready results_* writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser scan_out*}]
+set_load 10 [get_ports {costs_tready prefetch_tready results_tdata* results_tvalid results_tlast results_tuser writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser scan_out*}]
 set_load 4 [get_ports {mv_out_* ring_out_*}]
 
 # input margin of the flow

@@ -108,7 +108,10 @@ proc report_stage {stage report_dir {overflow ""} {violations ""}} {
   puts "stage $stage: wns $wns ps, tns $tns ps, hold $hold ps, area $area um2"
 
   if {[info exists ::env(RUN)] && $::env(RUN) ne ""} {
-    set commit [string trim [exec cat [file dirname $report_dir]/synth_commit.txt]]
+    set commit [exec git rev-parse --short HEAD]
+    if {[exec git status --porcelain --untracked-files=no] ne ""} {
+      append commit -dirty
+    }
     set csv [open runs/runs.csv a]
     puts $csv [join [list $::env(RUN) $stage $wns $tns $hold $overflow $violations $area $commit] ,]
     close $csv
@@ -119,13 +122,16 @@ proc report_stage {stage report_dir {overflow ""} {violations ""}} {
 # The port budgets count from the mean arrival at the registers, which the SDC reads
 # only once the tree exists. The test controls are then freed so that hold repair sees
 # the shift paths; their setup is dropped since the shift constraints time them at
-# 200 MHz and no functional path starts at them.
+# 200 MHz and no functional path starts at them. The scan enable takes the shift
+# constraints' minimum input delay, since without one its hold to the scan flops and
+# clock gates is never repaired (run-7: -17.7 ps at FF at sign-off).
 proc read_built_constraints {file test_controls} {
   set ::clock_tree_built 1
   read_constraints $file
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports $test_controls]
   set_false_path -setup -from [get_ports $test_controls]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $::scan_enable_port]
 }
 
 # mean, earliest and latest clock arrival at the flops at one corner, in ps

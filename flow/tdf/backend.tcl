@@ -14,10 +14,12 @@ set gate_sizes {5 ICGx2_ASAP7_75t_SL 10 ICGx3_ASAP7_75t_SL 1000000 ICGx4_ASAP7_7
 # (run-5 sign-off, limit 60) even with BUFx12, so the clusters are smaller.
 set clock_cluster_sinks 16
 set clock_cluster_span 30
-# The routed tree came out 36 ps below the placement estimate (run-4: 296.5 ps
-# routed against 332.5 ps), so the root delay aims 30 ps above the 310 ps wanted,
-# which keeps the latest flops, about 37 ps above the mean, inside the window.
-set insertion_target 340
+# The routed tree comes out below the placement estimate (run-4: 36 ps, run-7:
+# 26 ps), and its latest flops lie about 38 ps above the mean (run-7: 315.2 ps,
+# 290.5 to 353.7 ps at SS). Root buffers are added while the estimate is more than
+# half a step below the target, so the estimate ends between 315 and 335 ps and the
+# latest flops about 330 to 350 ps once routed. The ECO lifts early flops.
+set insertion_target 325
 set insertion_step 20
 set setup_margin 0
 # flat timing of a level above reads hold inside a block a few ps worse

@@ -8,8 +8,10 @@ set_thread_count $route_threads
 # Routing every net again in the ECO leaves a few misses that its repair could not
 # see (run-6: setup -6.7 ps on two endpoints, one slew of 0.327 ns against 0.32 ns,
 # and a clock slew of 74.4 ps at TT on a register-tree leaf whose 16 flops lay 100
-# um apart). This stage swaps cells on the worst setup paths to SLVT, moves far and
-# late flops to a nearer leaf, repairs slew, and routes the block again.
+# um apart). This stage swaps cells on the worst setup paths to SLVT, moves far
+# flops to a nearer leaf, repairs slew, and routes the block again. Run-7 also moved
+# late flops to earlier leaves, and the leaf that took most of them came out later
+# once loaded and routed, so late flops are left to the clock stage's root delay.
 set swap_margin 5
 set swap_rounds 6
 set swap_paths 200
@@ -108,87 +110,34 @@ foreach leaf $leaves {
 }
 puts "clock sinks moved: $moved"
 
-# late flops
-# A register-tree flop later than the top of the window at SS, or a port register
-# further than the port band above the mean, less a guard, moves to the nearest leaf
-# within far_sink_um whose flops arrive that much earlier and, but for a port
-# register, which drives at most leaf_capacity pins.
-# Run-7's ECO left 18 flops up to 350.9 ps and the port register advance 35.0 ps
-# above the mean.
-set late_guard 1.0
-set port_band 30.0
-set leaf_capacity 20
-set arrival {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-  dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
-set port_registers {}
-set inputs [lsearch -all -inline -regexp -not [lmap port [all_inputs -no_clocks] { get_full_name $port }] {^(scan_|.*_rst_n$)}]
-set outputs [lsearch -all -inline -regexp -not [lmap port [all_outputs] { get_full_name $port }] {^scan_}]
-foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [sta::sta_to_db_inst [[get_property $end endpoint] instance]] 1
-}
-foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 100] {
-  dict set port_registers [sta::sta_to_db_inst [[get_property $end startpoint] instance]] 1
-}
-set leaf_arrival {}
-foreach leaf $leaves {
-  set times {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[dict exists $arrival $iterm]} { lappend times [dict get $arrival $iterm] }
-  }
-  if {[llength $times]} { dict set leaf_arrival $leaf [tcl::mathfunc::min {*}$times] }
-}
-set candidates {}
-foreach leaf $leaves {
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal] || ![dict exists $arrival $iterm]} continue
-    set time [dict get $arrival $iterm]
-    set port [dict exists $port_registers [$iterm getInst]]
-    set excess [expr {$time - ([lindex $insertion_window 1] - $late_guard)}]
-    if {$port} {
-      set excess [expr {max($excess, $time - $mean - ($port_band - $late_guard))}]
-    }
-    if {$excess > 0} {
-      lappend candidates [list $port $excess $time $iterm $leaf]
+# buffers left without loads
+# A leaf that gives up every flop, and the repair buffers in front of it, drive
+# nothing afterwards (run-7 kept four such buffers), so they are removed, from the
+# leaves back towards the root.
+proc unloaded_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      lappend found $inst
     }
   }
+  return $found
 }
-
-# port registers first, since the sign-off judges their band, then the latest
-set late 0
-foreach candidate [lsort -integer -decreasing -index 0 [lsort -real -decreasing -index 1 $candidates]] {
-  lassign $candidate port excess time iterm leaf
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set box [$iterm getBBox]
-  set nearest ""
-  foreach other $leaves {
-    if {$other eq $leaf || ![dict exists $leaf_arrival $other]} continue
-    if {[dict get $leaf_arrival $other] > $time - $excess - $late_guard} continue
-    if {!$port && [llength [[[$other findITerm Y] getNet] getITerms]] > $leaf_capacity} continue
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - [$box xCenter]) + abs($other_y - [$box yCenter])}]
-    if {$distance > $far_sink_um * $unit} continue
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $other
-      set best $distance
+set removed 0
+for {set found [unloaded_buffers $block]} {[llength $found]} {set found [unloaded_buffers $block]} {
+  foreach inst $found {
+    set net [[$inst findITerm Y] getNet]
+    puts "unloaded buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
     }
+    incr removed
   }
-  if {$nearest eq ""} {
-    puts [format "late flop %s at %.1f ps: no earlier leaf within %.0f um" $name $time $far_sink_um]
-    continue
-  }
-  set net [$iterm getNet]
-  set target [[$nearest findITerm Y] getNet]
-  puts [format "late flop %s at %.1f ps from %s to %s (%.1f ps, %.1f um away)" $name $time [$net getName] \
-    [$target getName] [dict get $leaf_arrival $nearest] [expr {$best / double($unit)}]]
-  $iterm disconnect
-  $iterm connect $target
-  incr late
 }
-puts "late flops moved: $late"
+puts "unloaded buffers removed: $removed"
 
 # slew on the routed nets
 # Only the new and resized cells move, and each new cell keeps a site free on

@@ -174,21 +174,89 @@ proc core_point_at {port} {
   list $x $y
 }
 
-# scan enable split at its port
-# The scan output gates take scan_en from the port, and the scan flops and clock
-# gates from a buffer of their own. On one shared net the output gates became
-# leaves of the whole scan enable tree, 2.2 ns from the port at SS (run-6), and
-# that tree's spread went into the arcs from scan_en to the scan outputs.
-set scan_enable_cells [new_net scan_enable_cells]
+# scan enable at its port
+# The port drives one buffer, which feeds the scan output gates and the root of the
+# tree below. On one net with the flops, the output gates became leaves of the whole
+# tree, 2.2 ns from the port at SS (run-6), and that spread went into the arcs from
+# scan_en to the scan outputs.
+set scan_enable_master BUFx4_ASAP7_75t_L
+set scan_enable_tree_master BUFx12_ASAP7_75t_L
+set scan_enable_sinks {}
 foreach iterm [$scan_enable getITerms] {
+  set box [[$iterm getInst] getBBox]
+  lappend scan_enable_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   $iterm disconnect
-  $iterm connect $scan_enable_cells
 }
-set scan_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_enable_buffer]
-[$scan_enable_buffer findITerm A] connect $scan_enable
-[$scan_enable_buffer findITerm Y] connect $scan_enable_cells
-$scan_enable_buffer setLocation {*}[core_point_at $scan_enable_port]
-$scan_enable_buffer setPlacementStatus PLACED
+
+proc new_buffer {master name location} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "scan stitch: cannot create $name"
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set scan_enable_port_buffer [new_buffer $scan_enable_master scan_enable_buffer [core_point_at $scan_enable_port]]
+[$scan_enable_port_buffer findITerm A] connect $scan_enable
+set scan_enable_buffered [new_net scan_enable_buffered]
+[$scan_enable_port_buffer findITerm Y] connect $scan_enable_buffered
+set scan_enable_root [new_buffer $scan_enable_tree_master scan_enable_root [core_point_at $scan_enable_port]]
+[$scan_enable_root findITerm A] connect $scan_enable_buffered
+
+# scan enable tree
+# Left to repair_design, the enable became a string of 35 buffers, each driving the
+# next and 60 to 90 pins, and reached its last pins 3.2 ns after the port at SS
+# (run-7), against 3 ns of the shift period. Here the pins are split at the median
+# of the longer side into groups of at most scan_enable_fanout, each driven by a
+# buffer at its centre, and those buffers are grouped the same way, level by level,
+# up to the root.
+set scan_enable_fanout 24
+proc split_groups {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $items] * $first / $count}]
+  concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $items $cut end] [expr {$count - $first}]]
+}
+
+set level 0
+while {[llength $scan_enable_sinks] > $scan_enable_fanout} {
+  set master [expr {$level ? $scan_enable_tree_master : $scan_enable_master}]
+  set count [expr {([llength $scan_enable_sinks] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+  set buffers {}
+  set index 0
+  foreach group [split_groups $scan_enable_sinks $count] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set buffer [new_buffer $master scan_enable_${level}_$index [list $x $y]]
+    set net [new_net scan_enable_${level}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lappend buffers [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "scan enable tree level $level: $index $master for [llength $scan_enable_sinks] pins"
+  set scan_enable_sinks $buffers
+  incr level
+}
+set scan_enable_cells [new_net scan_enable_cells]
+[$scan_enable_root findITerm Y] connect $scan_enable_cells
+foreach item $scan_enable_sinks {
+  [lindex $item 2] connect $scan_enable_cells
+}
+
 if {![info exists scan_chain_file]} {
   set scan_chain_file $build_dir/scan_chains.txt
 }
@@ -229,7 +297,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     error "scan stitch: cannot create scan_out_gate_$chain"
   }
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $scan_enable_buffered
   $gate setLocation {*}[core_point_at "scan_out\[$chain\]"]
   $gate setPlacementStatus PLACED
   set gated [new_net "scan_out_gated_$chain"]

@@ -53,3 +53,4 @@ set corners {SS FF}
 set layer_adjustment 0.25
 set route_iterations 64
 set test_controls {scan_en scan_mode}
+set scan_enable_port scan_en
