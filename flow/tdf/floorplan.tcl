@@ -117,10 +117,16 @@ set chain_from [expr {$die_height / 2 - $chain_span / 2}]
 place_edge_pins $chain_west west $side_layer $chain_from [expr {$chain_from + $chain_span}]
 place_edge_pins $chain_east east $side_layer $chain_from [expr {$chain_from + $chain_span}]
 
+# The ring pins are centred on the rows between bank 0 and the north edge, so that
+# the east output buffers stand at their pins. Beside the bank they stood 16 um
+# away, and the timing model counted that wire as part of the level above's load
+# (run-7: ring_out_data[7] 11.3 ps below flat timing at SS).
 set ring_west [concat ring_in_valid [bus ring_in_data 7]]
 set ring_east [concat ring_out_valid [bus ring_out_data 7]]
-set ring_to [expr {$die_height - $ring_pin_offset}]
-set ring_from [expr {$ring_to - [llength $ring_west] * $side_pin_pitch}]
+set bank_top [expr {[[lindex $banks 0 1] getBBox] yMax] / double($unit) + $bank_halo}]
+set ring_span [expr {[llength $ring_west] * $side_pin_pitch}]
+set ring_from [expr {($bank_top + $core_y1 - $ring_span) / 2}]
+set ring_to [expr {$ring_from + $ring_span}]
 place_edge_pins $ring_west west $side_layer $ring_from $ring_to
 place_edge_pins $ring_east east $side_layer $ring_from $ring_to
 

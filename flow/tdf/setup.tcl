@@ -50,7 +50,6 @@ set south_layers {M5 M7}
 set side_layer M6
 set side_pin_pitch 0.512
 set clock_pin_span 4.0
-set ring_pin_offset 24.0
 
 # power grid
 set supply_pin_layer M7
