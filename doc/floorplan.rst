@@ -168,6 +168,16 @@ The chain order is written to ``build/tdf/scan_chains.txt``, which the scan shif
 simulation (``make scan-shift``) reads to shift a random pattern through every
 chain of the netlist and to compare every flop's state in the last 32 cycles.
 
+``scan_en`` drives one port buffer, which feeds the eight scan output gates and the
+root of a buffer tree of its own. The tree is built by the stitch from the placed
+SE pins of the scan flops and clock gates (13,657 pins). The pins are split at the
+median of the longer side of their box until each group holds at most 24, each
+group gets a ``BUFx4`` at its centre, and those buffers are grouped the same way
+under ``BUFx12`` cells, level by level, up to the root. This gives 570 leaf buffers
+and 24 above them. Left to the electrical repair, the enable became a string of 35
+buffers in series whose last pins lay 3.2 ns from the port at SS (run-7), more than
+the 3 ns that the shift constraints leave after the input delay of 2 ns.
+
 Clocking
 --------
 
@@ -203,8 +213,10 @@ estimated with M5's resistance, the layer on which it is mostly routed, in place
 the platform's 51 ohm/um. The register tree's leaves drive at most 16 flops within
 30 um: leaves of 24 flops within 50 um gave a clock slew of 122.6 ps at TT in run-5,
 against a limit of 60 ps. Buffers at the root then raise the mean insertion delay
-to 340 ps on placement parasitics, since the routed tree comes out 20 to 36 ps
-faster than that estimate (run-4 and run-6). The first root buffer adds little,
+on placement parasitics until it lies within half a step (10 ps) of 325 ps, since
+the routed tree comes out 20 to 36 ps faster than that estimate (run-4, run-6 and
+run-7) and its latest flops lie about 38 ps above its mean. Run-7 aimed at 340 ps,
+and 45 flops ended above 350 ps. The first root buffer adds little,
 because it mostly takes the tree's load off the port's driving cell (run-6: -4.5 ps,
 then +19.4 ps for the second). The routed ECO then delays the leaf nets of flops
 still below 273 ps, and the last stage moves a flop more than 40 um from its leaf
@@ -214,6 +226,8 @@ After the tree the constraints are read again, so that the port budgets count fr
 the mean arrival, and timing is repaired at SS and FF together. The flow frees
 ``scan_en`` and ``scan_mode`` for this repair, so that hold is repaired on the shift
 paths too, and drops their setup paths, which the shift constraints time at 200 MHz.
+``scan_en`` also takes the shift constraints' minimum input delay (0 ps from the
+mean arrival), since its own hold to the SE pins is otherwise never repaired.
 Repair may use SLVT cells.
 
 Pair level

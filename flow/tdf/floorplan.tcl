@@ -123,7 +123,7 @@ place_edge_pins $chain_east east $side_layer $chain_from [expr {$chain_from + $c
 # (run-7: ring_out_data[7] 11.3 ps below flat timing at SS).
 set ring_west [concat ring_in_valid [bus ring_in_data 7]]
 set ring_east [concat ring_out_valid [bus ring_out_data 7]]
-set bank_top [expr {[[lindex $banks 0 1] getBBox] yMax] / double($unit) + $bank_halo}]
+set bank_top [expr {[[[lindex $banks 0 1] getBBox] yMax] / double($unit) + $bank_halo}]
 set ring_span [expr {[llength $ring_west] * $side_pin_pitch}]
 set ring_from [expr {($bank_top + $core_y1 - $ring_span) / 2}]
 set ring_to [expr {$ring_from + $ring_span}]
