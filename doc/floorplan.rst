@@ -108,7 +108,7 @@ Pins
    results_*, scan_en, scan_mode, scan_in,     south  M5, M7   1.08 to 87.05 um in this order
    scan_out, writeback_*                                       (0.661 um apart)
    mv_in_valid, mv_in_data[31:0]               west   M6       y = 167.6 to 184.5 um (0.512 um apart)
-   ring_in_valid, ring_in_data[7:0]            west   M6       y = 323.5 to 328.1 um
+   ring_in_valid, ring_in_data[7:0]            west   M6       y = 345.1 to 349.2 um
    mv_out_valid, mv_out_data[31:0]             east   M6       the offsets of their west counterparts
    ring_out_valid, ring_out_data[7:0]          east   M6       the offsets of their west counterparts
    ==========================================  =====  =======  ======================================

@@ -235,15 +235,15 @@ The west pins lie at x = 0 and the east pins at x = 88.128 um.
    ``mv_in_data[29]``    ``mv_out_data[29]``    183.184
    ``mv_in_data[30]``    ``mv_out_data[30]``    183.696
    ``mv_in_data[31]``    ``mv_out_data[31]``    184.208
-   ``ring_in_valid``     ``ring_out_valid``     323.728
-   ``ring_in_data[0]``   ``ring_out_data[0]``   324.240
-   ``ring_in_data[1]``   ``ring_out_data[1]``   324.752
-   ``ring_in_data[2]``   ``ring_out_data[2]``   325.264
-   ``ring_in_data[3]``   ``ring_out_data[3]``   325.776
-   ``ring_in_data[4]``   ``ring_out_data[4]``   326.288
-   ``ring_in_data[5]``   ``ring_out_data[5]``   326.800
-   ``ring_in_data[6]``   ``ring_out_data[6]``   327.312
-   ``ring_in_data[7]``   ``ring_out_data[7]``   327.824
+   ``ring_in_valid``     ``ring_out_valid``     345.104
+   ``ring_in_data[0]``   ``ring_out_data[0]``   345.616
+   ``ring_in_data[1]``   ``ring_out_data[1]``   346.128
+   ``ring_in_data[2]``   ``ring_out_data[2]``   346.640
+   ``ring_in_data[3]``   ``ring_out_data[3]``   347.152
+   ``ring_in_data[4]``   ``ring_out_data[4]``   347.664
+   ``ring_in_data[5]``   ``ring_out_data[5]``   348.176
+   ``ring_in_data[6]``   ``ring_out_data[6]``   348.688
+   ``ring_in_data[7]``   ``ring_out_data[7]``   349.200
    ====================  =====================  ========
 
 The chain and the ring are each registered once inside an instance, and their hold
