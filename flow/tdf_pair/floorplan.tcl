@@ -141,8 +141,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# The margin straps reach one row into the halo. Cut at its edge, they only half
+# covered the first rail beyond it, which got no via, so the first row north of the
+# instances had its VSS rail joined to the grid only at the side margins, about 90
+# um away (run-7: 3.97 % of drop at the clock root).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($unit)}]
+set grid_halo_y [expr {$block_halo_y - $row_height}]
 define_pdn_grid -name blocks -macro -cells $block_master -voltage_domains CORE \
-  -halo [list $block_halo_x $block_halo_y $block_halo_x $block_halo_y]
+  -halo [list $block_halo_x $grid_halo_y $block_halo_x $grid_halo_y]
 add_pdn_connect -grid blocks -layers {M7 M8}
 pdngen
 
