@@ -221,6 +221,7 @@ test-check-floorplan: $(PLACED)
 	! DATABASE=$(TDF)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TDF)/check_floorplan_damaged.log
 	grep -q "^FAIL bank/" $(TDF)/check_floorplan_damaged.log
 	grep -q "^FAIL side_pairs" $(TDF)/check_floorplan_damaged.log
+	grep -q "^FAIL side_pairs.*mv_out_data\[6\] on M4 over the column" $(TDF)/check_floorplan_damaged.log
 
 # own checks on the routed block; each writes a report under build/tdf/reports
 REPORTS := $(TDF)/reports

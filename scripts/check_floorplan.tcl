@@ -194,7 +194,7 @@ dict for {name center} $positions {
 }
 result north_order [expr {![llength $wrong]}] "lane 0 west and lane 1 east of $middle um, clocks and resets within [expr {$clock_pin_span / 2}] um of it [lrange $wrong 0 3]"
 
-# each east pin at the offset and layer of its west counterpart, over the bank column
+# each east pin at the offset and layer of its west counterpart, above the banks' layers
 set column_y0 [tcl::mathfunc::min {*}[lmap inst $banks { microns [[$inst getBBox] yMin] }]]
 set column_y1 [tcl::mathfunc::max {*}[lmap inst $banks { microns [[$inst getBBox] yMax] }]]
 set unpaired {}
@@ -206,9 +206,10 @@ dict for {name center} $positions {
       || [pin_layer [$block findBTerm $name]] ne [pin_layer [$block findBTerm $partner]]} {
     lappend unpaired $name
   }
-  if {$y < $column_y0 || $y > $column_y1} { lappend unpaired "$name beside the column" }
+  set layer [pin_layer [$block findBTerm $name]]
+  if {$y >= $column_y0 && $y <= $column_y1 && $layer in {M1 M2 M3 M4}} { lappend unpaired "$name on $layer over the column" }
 }
-result side_pairs [expr {![llength $unpaired]}] "east pins mirror west pins and lie over the bank column [lrange $unpaired 0 3]"
+result side_pairs [expr {![llength $unpaired]}] "east pins mirror west pins, and those beside the bank column pass over it above M4 [lrange $unpaired 0 3]"
 
 # scan flops and chains
 # A scan input that traces back through buffers to its own flop's QN holds that flop

@@ -238,7 +238,7 @@ while {[llength $scan_enable_sinks] > $scan_enable_fanout} {
   foreach group [split_groups $scan_enable_sinks $count] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-    set buffer [new_buffer $master scan_enable_${level}_$index [list $x $y]]
+    set buffer [new_buffer $master scan_enable_tree_${level}_$index [list $x $y]]
     set net [new_net scan_enable_${level}_$index]
     [$buffer findITerm Y] connect $net
     foreach item $group {
