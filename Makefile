@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci prove-mutants test-prove-mutants handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -338,6 +338,14 @@ signoff-tdf: $(TDF)/final.gds $(VIEWS)/tdf_TT.lib
 
 signoff-pair: $(PAIR)/final.gds signoff-tdf
 	signoff run signoff/tdf_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tdf_pair
+
+# a survivor of the pair's mutation check, bit 2 of lane 0's slot mark in the warp
+# unit, is proved to change no output; the same mask on lane 1 must be found
+prove-mutants:
+	bash scripts/prove_warp_mutant.sh 0 build/mutant_proof/lane0
+
+test-prove-mutants:
+	bash scripts/prove_warp_mutant.sh 1 build/mutant_proof/lane1; test $$? -eq 1
 
 # landing checks, as CI runs them
 ci:

@@ -46,6 +46,7 @@ cases_fresh() {
 
 step cases cases_fresh
 step units bash tb/unit/run_units.sh
+step mutant_proof make prove-mutants test-prove-mutants
 step signoff_tdf verdict build/ci/signoff_tdf \
     signoff run signoff/tdf.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/signoff/tdf
 step signoff_pair verdict build/ci/signoff_pair \
