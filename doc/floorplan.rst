@@ -260,8 +260,11 @@ not repaired at this level, since the chain and ring meet hold inside each insta
 and the port budgets count from the clock edge at the pins (see the integration
 notes). Each port of an instance has its pin on the die edge in line with
 the instance pin and on the same layer, so a port buffer sits in the margin between
-the two. The shared inputs (clocks, resets, ``scan_en``, ``scan_mode``) sit at the
-middle of the north edge. The grid repeats the block's rails and M5 to M7 straps in
+the two. The shared clocks and resets sit at the middle of the north edge, and
+``scan_en`` and ``scan_mode`` at the middle of the south edge, next to the
+instances' own scan pins. From the north edge, ``scan_en`` crossed the whole pair,
+and the flat pair's shift setup from ``scan_en`` to the scan outputs read -600.8 ps
+at SS (run-8). The grid repeats the block's rails and M5 to M7 straps in
 the margins and adds M8 and M9 straps, 1.6 um wide at a pitch of 10.8 um, over both
 instances, joined to their M7 supply pins. The feed points for the drop analysis are
 bumps on a 21.6 um grid, twice the pitch of the top straps, VDD and VSS alternating,

@@ -65,7 +65,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # pins
 # Each port of an instance gets its pin on the die edge in line with the instance pin,
-# on the same layer. The shared inputs sit at the middle of the north edge.
+# on the same layer. The shared clock and reset inputs sit at the middle of the north
+# edge, the shared scan inputs at the middle of the south edge.
 proc instance_pin_shape {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -88,6 +89,15 @@ foreach bterm [$block getBTerms] {
     place_pin -pin_name $port -layer $layer -location [list $x $die_height] \
       -pin_size [list $width $pin_length] -force_to_die_boundary
     incr shared_index
+    continue
+  }
+  if {$port in $south_shared_ports} {
+    set index [lsearch $south_shared_ports $port]
+    set layer [lindex $shared_layers [expr {$index % [llength $shared_layers]}]]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($unit)}]
+    set x [expr {$die_width / 2 + ($index - ([llength $south_shared_ports] - 1) / 2.0) * $shared_step}]
+    place_pin -pin_name $port -layer $layer -location [list $x 0] \
+      -pin_size [list $width $pin_length] -force_to_die_boundary
     continue
   }
 

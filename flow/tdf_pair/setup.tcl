@@ -25,8 +25,12 @@ set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# shared pins at the middle of the north edge
-set shared_ports {ring_rst_n core_rst_n core_clk ring_clk scan_en scan_mode}
+# shared pins at the middle of the north edge, scan at the middle of the south edge
+# From the north edge, scan_en crossed the whole pair to the instances' south scan
+# pins, and the flat pair's shift setup from scan_en to the scan outputs read
+# -600.8 ps at SS (run-8).
+set shared_ports {ring_rst_n core_rst_n core_clk ring_clk}
+set south_shared_ports {scan_en scan_mode}
 set shared_layers {M5 M7}
 set shared_span 6.0
 set pin_length 0.4
