@@ -293,6 +293,10 @@ test-scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(TDF)/scan_chains_swapped.txt $(REPORTS)/scan_shift_swap.txt --work $(REPORTS)/scan_shift_swap; test $$? -eq 1
 	grep -Eq '^ +0 .* FAIL$$' $(REPORTS)/scan_shift_swap.txt
 
+# the hold stage writes the final netlist beside its database
+$(TDF)/final.v: $(TDF)/final.odb
+	test -s $@
+
 $(TDF)/ci_place.v: $(TDF)/ci_place.odb
 	DATABASE=$< NETLIST=$@ $(OPENROAD) flow/common/write_netlist.tcl
 
