@@ -38,3 +38,13 @@ run-7,route,-14.5,-36.5,-2.0,,0,24798.6,6f7337c-dirty
 run-7,eco,-12.7,-24.4,7.3,,0,24798.6,6f7337c-dirty
 run-7,final,-7.8,-7.9,-7.5,,0,24798.6,6f7337c-dirty
 run-7,hold,-7.8,-7.9,6.1,,0,24798.6,6f7337c-dirty
+run-8,global_place,-92.9,-1106.5,12.2,,,12271.5,4a275d0
+run-8,detail_place,-91.1,-1261.7,12.0,,,12271.5,4a275d0-dirty
+run-8,clock,-35.6,-474.8,-24.7,,,13385.1,4a275d0-dirty
+run-8,global_route,-45.3,-591.8,-27.0,0,,13402.9,4a275d0-dirty
+run-8,route,-21.8,-170.7,-26.2,,0,24798.6,4a275d0-dirty
+run-8,eco,-18.1,-97.2,-0.9,,0,24798.6,4a275d0-dirty
+run-8,final,-15.8,-79.3,-4.0,,0,24798.6,4a275d0-dirty
+run-8,hold,-22.3,-164.5,0.7,,0,24798.6,4a275d0-dirty
+run-8,final,-196.2,-15872.3,-238.5,,0,9821.7,4a275d0-dirty
+run-8,final,-194.5,-15641.8,-236.9,,0,9821.7,24cffaf-dirty

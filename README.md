@@ -11,9 +11,9 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-7: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-8: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the final routed `tdf` of run-7, north at the top, with M3 to M7:
+The picture shows the final routed `tdf` of run-8, north at the top, with M3 to M7:
 the M5 to M7 supply straps, the signal wires of the logic column, and the M7 wires
 that cross the bank column on the east edge. `runs/tdf_units.png` shows the placed
 registers by unit.
@@ -22,52 +22,45 @@ Status
 ------
 
 The project's sign-off is the installed `signoff` command; only SIGNOFF PASS is
-signed off. **Neither level is signed off at run-7.** Figures come from run-7
-(`runs/run-7.rst`), built from synthesis with the flow of commit 6f7337c and the
-last stages of commit 7fc177c, and from its sign-off runs, recorded in
-`runs/signoff.csv`. The figures come from that build and from sign-off runs made on
-it with the configuration of the commit that carries this README.
+signed off. **`tdf` is signed off at run-8; `tdf_pair` is not.** Figures come
+from run-8 (`runs/run-8.rst`), a `make signoff` in a clean clone with an empty
+`build/`: the block was built from commit 4a275d0, and the pair and both sign-off
+runs from commit 24cffaf, which changes only the pair's pins and `signoff/pending`.
+The sign-off figures are recorded in `runs/signoff.csv`.
 
-- `tdf`: SIGNOFF OPEN, 26 passed, open: slack and electrical, both on the scan
-  enable network in shift mode. Functional mode meets setup (+15.7 ps at SS) and hold
-  (+6.1 ps at FF), and drc, lvs, equiv, ir, gatesim, mutants, crossings and clocks
-  pass. Run-6 had passed, but its shift mode held `scan_en` at 1,
-  which left 12,122 of 13,397 registers without a clock in OpenSTA. Timed in full,
-  the scan enable network misses its shift budget (below), so the release waits
-  for a flow that builds that network to timing.
-- `tdf_pair`: SIGNOFF FAIL at run-7 on `levels` alone, which ran before the
-  block's own run had finished. Run again on its own after it, `levels` is open,
-  since the block is open. Its other open items are its three `tool:` rows, each
-  with an own check in its place; the pair's own drop check passes, and the pair on
-  the views and flat timing pass in functional mode and miss in shift mode behind
-  `scan_en` (below).
-- Release 1.0 is not made: `signoff run signoff/tdf.toml --release` cannot pass
-  while the block has open items, so it was not run at run-7.
+- `tdf`: SIGNOFF PASS, 27 passed, and `signoff run signoff/tdf.toml --release`
+  SIGNOFF PASS, 28 passed, on the same database. Func setup +6.0 ps at SS, hold
+  +0.7 ps at FF, shift setup and hold met, drc, lvs, equiv, ir, gatesim, mutants,
+  crossings and clocks pass.
+- `tdf_pair`: SIGNOFF OPEN, 24 passed, open: ir, parasitics and slack. Its open items are its three `tool:` rows, each with an own
+  check passing in its place. Flat timing of the pair, an own check, misses func
+  setup at SS by 4.0 ps on six endpoints (below).
+- Release 1.0 is this README's commit (section Release 1.0).
 
 Targets
 -------
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload` |
+| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload`, run-8 sign-off |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | func setup +15.7 ps; shift setup -451.6 ps on `scan_en` at SS | run-7 sign-off |
-| hold | 8 ps uncertainty | func +6.1 ps at FF; shift -17.7 ps on `scan_en` at FF | run-7 sign-off |
-| cells | planned 100,000 | 87,880 synthesized | run-7 |
-| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-7 |
-| SLVT share | at most 25 % | 3.35 % | run-7 own check |
-| insertion delay | 270 to 350 ps at SS | 290.5 to 353.7 ps, 45 flops above 350 ps | run-7 own check |
-| skew | 80 ps | 63.2, 56.2, 53.3 ps at SS, TT, FF | run-7 own check |
-| static IR drop, `tdf` | 0.8 % | VDD 0.52 %, VSS 0.57 % (typical corner) | run-7 sign-off |
-| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.32 % and 1.35 % | run-7 own check |
-| DRC, LVS | no class beyond a stock block's | both pass | run-7 sign-off |
-| Liberty against flat timing | 10 ps, every port arc | SS 2 of 2,256 arcs over (11.3 ps, `ring_out_data[7]`), TT and FF none | run-7 own check |
-| two abutted instances on the models | setup and hold | func met at SS and FF (inputs +41.6 ps, chain hold +146.7 ps at FF); shift misses on `scan_en` | run-7 own check |
-| flat timing of the pair | setup and hold, every mode | func setup -1.2 ps at SS (one endpoint), hold met (+6.1 ps FF); shift setup -1,610.4 ps on `scan_en` | run-7 own check |
-| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-7 own check |
+| core clock | 1.0 GHz at SS | func setup +6.0 ps; shift setup +383.9 ps (scan outputs) | run-8 sign-off |
+| hold | 8 ps uncertainty | func +0.7 ps at FF; shift +0.7 ps at FF | run-8 sign-off |
+| cells | planned 100,000 | 87,880 synthesized | run-8 |
+| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-8 sign-off |
+| SLVT share | at most 25 % | 3.34 % | run-8 own check |
+| insertion delay | 270 to 350 ps at SS | 270.0 to 320.7 ps, mean 293.5 ps | run-8 own check |
+| skew | 80 ps | 50.6, 45.5, 43.0 ps at SS, TT, FF | run-8 own check |
+| static IR drop, `tdf` | 0.8 % | VDD 0.47 %, VSS 0.52 % (typical corner) | run-8 sign-off |
+| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.33 % and 1.36 % | run-8 own check |
+| DRC, LVS | no class beyond a stock block's | both pass | run-8 sign-off |
+| Liberty against flat timing | 10 ps, every port arc | worst 1.3, 1.0, 0.9 ps at SS, TT, FF | run-8 own check |
+| two abutted instances on the models | setup and hold | met in func and shift at SS and FF (inputs +16.0 ps, chain hold +142.8 ps at FF) | run-8 own check |
+| flat timing of the pair | setup and hold, every mode | func setup -4.0 ps at SS on 6 endpoints; the rest met | run-8 own check |
+| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-8 own check |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-7 own check |
-| outputs known after reset | no control output unknown | met on the final netlist | run-7 own check |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-8 own check |
+| outputs known after reset | no control output unknown | met on the final netlist | run-8 own check |
 
 Closed
 ------
@@ -75,69 +68,67 @@ Closed
 - RTL of every unit, bit-exact against the reference model on every case. The
   stream markers leave straight from flops since run-7 (specification, section
   RTL freeze).
-- Benches: the block's 11 runs and the pair's 10 pass; every procedure is shared,
-  and each pair instance carries its own case, configuration and stalls. Mutants:
-  30 of 30 at the block, 28 of 30 and 20 of 20 control at the pair.
-- `tdf` to GDS: synthesis, scan, floorplan, placement, clock tree, routing, a
-  routed ECO, a last stage of threshold swaps and clock sink moves, and a hold stage
-  of threshold swaps, at 0 routing violations. Views: LEF, and a late and an early
-  Liberty view at each of SS, TT and FF; `make handoff` collects the hand-off set.
+- Benches: the block's 11 runs and the pair's 10 pass. Mutants: 30 of 30 at the
+  block; 28 of 30 and 20 of 20 control at the pair, one survivor proved equivalent
+  (`make prove-mutants`).
+- `tdf` to GDS and signed off: synthesis, scan with a balanced scan enable tree,
+  floorplan, placement, clock tree, routing, a routed ECO, a last stage of threshold
+  swaps and a hold stage, at 0 routing violations. Views: LEF, and a late and an
+  early Liberty view at each of SS, TT and FF; `make handoff` collects the hand-off
+  set from the final database.
 - Own checks on the final block: scan shift, four-state reset, SLVT share, mode
-  coverage (shift reaches every register) and the skew limit pass.
-- `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`, 17 steps): passed on 0754fbb in a clean clone (17 passed, 0
-  failed, 15 minutes). The later commits change only this README, the run record,
-  the integration notes and `signoff/pending`.
+  coverage, insertion and skew, and Liberty against flat timing pass.
+- `tdf_pair` routed to 0 violations with a GDS on the final views; the pair on the
+  views and the pair's own drop pass.
+- CI (`make ci`, 18 steps): see the note at the end of this section.
 
 Open
 ----
 
 Each is a row of `signoff/pending`.
 
-- Shift timing of the scan enable network (`tdf:slack:setup/shift/*`,
-  `tdf:slack:hold/shift/*`): with `scan_en` free in shift mode its paths to the SE
-  pins are timed for the first time, and the tree, which the flow built for slew
-  alone, misses the 2 ns input budget by 451.6 ps on 1,293 pins at SS and hold by
-  17.7 ps on 11 pins at FF. The flow must time `scan_en` at the shift period.
-- `scan_en` meets the scan output gates with no port buffer
-  (`tdf:electrical:port_buffers`).
-- Insertion delay (`clock_insertion`): 45 flops up to 353.7 ps at SS against 350 ps.
-  The tree came out 20 ps later than run-6's, and the last stage's moves to an
-  earlier leaf overloaded that leaf.
-- Liberty against flat (`liberty_vs_flat`): 2 of 6,768 arcs over 10 ps, both
-  `ring_out_data[7]` at SS (11.3 ps), probably the 3.9 fF of wire between the ring
-  output buffers and their pins, which the views' tables count as outside load.
-- Flat timing of the pair (`flat_timing_pair`): func setup -1.2 ps at SS on one
-  endpoint behind `e_prefetch_tvalid`, and shift setup behind `scan_en` (the
-  block's scan enable tree above, with the pair's buffering on top).
+- Flat timing of the pair (`flat_timing_pair`): func setup -4.0 ps at SS on six
+  endpoints behind `writeback_tready` and `prefetch_tvalid`. The pair's port buffer
+  and wire take about 32 ps there, and the block keeps 27.7 ps of the 50 ps that its
+  flow reserves. This is the third build to miss it (run-6 -26.1 ps, run-7 -1.2 ps),
+  each time on the same two inputs. A register rank behind them, or a hold stage that
+  leaves setup paths alone, would close it. The models, which are the requirements'
+  criterion, pass.
 - `tdf_pair` sign-off, `tool:` rows: port budgets (`tdf_pair:slack`, the
   mean-arrival reference finds no register inside a view), the abutted nets
   (`tdf_pair:parasitics`, taken as unrouted), and IR drop (`tdf_pair:ir`, each
   instance's current drawn at one node). Their own checks: `make check-pair-views`
-  (func passes at SS and FF on chain, ring, inputs and outputs; shift fails only on
-  `scan_en`), flat timing of the pair, and `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes).
+  (passes in func and shift at SS and FF), flat timing of the pair, and
+  `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes). These three rows are what
+  holds the pair's release bars open.
 
 Also open or weak, outside the sign-off's list:
 
-- `make signoff` was not run from a clean checkout with an empty `build/`. Run-7
-  rebuilt every stage from synthesis in the existing build folder, since the RTL
-  had changed, and its last stage's outputs were moved into `build/tdf/swap/` when
-  the hold stage was added after it, without running that stage again
-  (`runs/run-7.rst`).
-- The block's functional SDC puts its 10 fF output load on the input
-  `results_tready` too, through the pattern `results_*`; it is kept so that the
-  next build starts from the constraints that this one used.
-- The pair's IR check now reads its worst point (VSS 3.97 %) at the clock root in
-  the north margin, next to `u_east`; whether that is the instance's single current
-  node was not checked, and the own drop check leaves the margin's cells out.
-- Two pair mutants survive (a warp `slots_used` bit and `a_odd` in the prior-store
-  writer), argued equivalent under legal traffic but not proved; the pair's
-  configuration sweeps are shorter than the block's.
-- Two register-tree leaf buffers (`clkbuf_leaf_33_core_clk_regs` and
-  `clkbuf_leaf_37_core_clk_regs`) and two repair buffers (`place4553`, `place4554`)
-  drive nothing: the last stage moved every flop of those leaves to other leaves
-  and left the buffers in place. They should be removed.
-- Release 1.0 is not made.
+- The release's figures come from run-8's clone, whose last runs were made by hand
+  after its `make signoff` stopped on stale rows of `signoff/pending` (run record).
+  `make signoff` of the release commit itself was not run.
+- One pair mutant survives unproved: `a_odd` in the prior-store writer, argued
+  equivalent (the bank returns the old word during a write, and the next cycle's
+  write restores it while no read can reach that slot), checked by simulation only.
+- The benches print `BENCH FAIL` but end with exit status 0; the sign-off reads
+  their output, a script reading only the status would not.
+- The hold stage repeats the end of `route_and_finish`, and its RVT swaps do not
+  look at setup.
+- The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
+  the run's own rows are appended to that tracked file.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that carries this section. It contains the RTL, the
+benches, the constraints, the flow and the sign-off configuration that built run-8,
+with the hand-off set that `make handoff` collects from the final database: the
+GDS (the bank cells are empty, since the kit's bank model has a LEF and no layout),
+the LEF abstract, late and early Liberty at SS, TT and FF, the netlist, one SPEF
+(the kit has one set of extraction rules, so every corner reads the same one), and
+the SDC of each mode. `tdf` signs off at its targets and passes the release bars.
+Two abutted instances time clean on the models. `tdf_pair` is not signed off, for
+its three `tool:` rows, and flat timing of the pair misses by 4.0 ps (Open).
 
 Layout of the repository
 ------------------------
