@@ -80,7 +80,11 @@ Closed
   coverage, insertion and skew, and Liberty against flat timing pass.
 - `tdf_pair` routed to 0 violations with a GDS on the final views; the pair on the
   views and the pair's own drop pass.
-- CI (`make ci`, 18 steps): see the note at the end of this section.
+- CI (`make ci`): passed on 4a275d0 in a clean clone (17 passed, 0 failed, 15
+  minutes). The later commits add the mutant proof step (`make prove-mutants
+  test-prove-mutants`, run by hand and passing), a make rule for the final netlist,
+  the pair's pin move and documents. A CI run on 59528bb was started; its result is
+  not recorded here.
 
 Open
 ----
