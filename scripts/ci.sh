@@ -41,7 +41,7 @@ step model python3 model/test_model.py
 cases_fresh() {
     rm -rf build/ci/cases
     python3 model/generate_cases.py --output build/ci/cases && \
-        diff -r -x floorplan -x scan -x reset_four_state -x slvt_share -x clock_insertion -x flat_timing_pair -x liberty_vs_flat -x mode_coverage -x pair_ir -x pair_on_views -x handoff tests/cases build/ci/cases
+        diff -r -x floorplan -x scan -x reset_four_state -x slvt_share -x clock_insertion -x flat_timing_pair -x liberty_vs_flat -x mode_coverage -x pair_ir -x pair_on_views -x handoff -x mutants tests/cases build/ci/cases
 }
 
 step cases cases_fresh

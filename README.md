@@ -83,8 +83,10 @@ Closed
 - CI (`make ci`): passed on 4a275d0 in a clean clone (17 passed, 0 failed, 15
   minutes). The later commits add the mutant proof step (`make prove-mutants
   test-prove-mutants`, run by hand and passing), a make rule for the final netlist,
-  the pair's pin move and documents. A CI run on 59528bb was started; its result is
-  not recorded here.
+  the pair's pin move and documents. A CI run on 59528bb failed its `cases` step, because the
+  generated-case comparison did not leave out the new proof inputs in
+  `tests/cases/mutants/`; the comparison now leaves them out and passes when run by
+  hand. CI was not run again on the final commit.
 
 Open
 ----
