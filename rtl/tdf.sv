@@ -133,8 +133,13 @@ module tdf #(
     logic        staged_config_clk;
     logic        core_config_clk;
 
+    // one frame queued once this cycle's frame start is counted, formed apart from
+    // the late prefetch_frame_start that gates the staged copy's clock
+    (* keep *) logic one_frame_queued;
+
     assign next_core_config = (frames_ahead == 2'd2) ? staged_config : prefetch_config;
-    assign stage_load = prefetch_frame_start && (frames_ahead - 2'(frame_start) == 2'd1);
+    assign one_frame_queued = (frames_ahead - 2'(frame_start) == 2'd1);
+    assign stage_load = prefetch_frame_start && one_frame_queued;
 
     always_ff @(posedge core_clk) begin
         if (core_rst)

@@ -343,16 +343,21 @@ module tdf_packer (
     assign writeback_tdata = entries[0];
 
     // reserved records
-    // both outcomes of the pop are formed ahead, so that writeback_tready only
-    // selects between them
+    // Both outcomes of the pop are formed ahead, so that writeback_tready only
+    // selects between them. The keep attributes stop synthesis from sharing the two
+    // sums and comparisons, which put the late input at the head of a carry chain.
     logic [4:0] committed;
-    logic [4:0] committed_kept;
-    logic [4:0] committed_popped;
+    (* keep *) logic [4:0] committed_kept;
+    (* keep *) logic [4:0] committed_popped;
+    (* keep *) logic       space_kept;
+    (* keep *) logic       space_popped;
 
     assign committed_kept = committed
                           + {4'd0, entry_tile_start}
                           - {4'd0, retire && !record_owned};
     assign committed_popped = committed_kept - 5'd2;
+    assign space_kept = committed_kept < 5'(CAPACITY);
+    assign space_popped = committed_popped < 5'(CAPACITY);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -360,10 +365,10 @@ module tdf_packer (
             space_ok <= 1'b0;
         end else if (pop) begin
             committed <= committed_popped;
-            space_ok <= committed_popped < 5'(CAPACITY);
+            space_ok <= space_popped;
         end else begin
             committed <= committed_kept;
-            space_ok <= committed_kept < 5'(CAPACITY);
+            space_ok <= space_kept;
         end
     end
 

@@ -58,6 +58,9 @@ module tdf_prior_store (
     end
 
     // prefetch position
+    // The position's next values are formed from the registers alone. The keep
+    // attributes stop synthesis from folding the late prefetch_tvalid into their
+    // carry chains and comparisons, so that it only selects.
     logic [7:0]  column_last;
     logic [10:0] row_last;
     logic [7:0]  write_column;
@@ -65,13 +68,17 @@ module tdf_prior_store (
     logic        discarding;
     logic        handshake;
     logic        keep;
-    logic        at_row_end;
-    logic        at_frame_first;
+    (* keep *) logic        at_row_end;
+    (* keep *) logic        at_frame_first;
+    (* keep *) logic [7:0]  column_following;
+    (* keep *) logic [10:0] row_following;
 
     assign column_last = stripe_width[10:3] - 8'd1;
     assign row_last = frame_height[12:2] - 11'd1;
     assign at_row_end = (write_column == column_last);
     assign at_frame_first = (write_column == 8'd0) && (write_row == 11'd0);
+    assign column_following = at_row_end ? 8'd0 : write_column + 8'd1;
+    assign row_following = (write_row == row_last) ? 11'd0 : write_row + 11'd1;
 
     assign handshake = prefetch_tvalid && prefetch_tready;
     assign keep = handshake && (!discarding || prefetch_tuser);
@@ -85,9 +92,9 @@ module tdf_prior_store (
             discarding <= 1'b1;
         end else if (keep) begin
             discarding <= 1'b0;
-            write_column <= at_row_end ? 8'd0 : write_column + 8'd1;
+            write_column <= column_following;
             if (at_row_end) begin
-                write_row <= (write_row == row_last) ? 11'd0 : write_row + 11'd1;
+                write_row <= row_following;
                 if (write_row[0])
                     write_slot <= next_slot(write_slot);
             end
