@@ -57,11 +57,11 @@
                 $display("FIGURE sites_per_kcycle %0d", 2 * figure_count[0] * 1000 / figure_window);
         end
         $display("FIGURE cycles %0d", cycle);
-        if (errors == 0)
+        if (errors == 0) begin
             $display("BENCH PASS");
-        else
-            $display("BENCH FAIL %0d failures in test %s", errors, test_name);
-        $finish;
+            $finish;
+        end
+        $fatal(1, "BENCH FAIL %0d failures in test %s", errors, test_name);
     endfunction
 
     always @(posedge core_clk) begin

@@ -163,6 +163,12 @@ proc route_and_finish {build_dir report_dir corners iterations {stage final}} {
   check_placement -verbose
 
   set violations [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/${stage}_drc.rpt]]]
+  write_final $build_dir $report_dir $corners $stage $violations
+}
+
+# the final database, DEF, netlist and SPEF, then slack from the extracted layout
+proc write_final {build_dir report_dir corners stage violations} {
+  global kit_dir kit_empty_cells
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
   write_verilog -remove_cells $kit_empty_cells $build_dir/final.v

@@ -10,9 +10,12 @@ set_thread_count $route_threads
 # buffers there made the router stop on a pin of a neighbouring chain flop
 # (DRT-1231) three times over, so the launching cells of each path below the margin
 # take their RVT twin instead, which has the same layout and leaves every wire as it
-# is.
+# is. A cell whose output has less setup slack than the swap costs keeps its flavour,
+# since run-8's swap of a buffer on the writeback_tready path took 6.5 ps of setup
+# that flat timing of the pair then missed.
 set hold_fix_margin 1.0
 set hold_fix_rounds 4
+set setup_guard 10.0
 
 set in_dir $build_dir/swap
 read_db $in_dir/final.odb
@@ -39,6 +42,7 @@ for {set round 0} {$round < $hold_fix_rounds} {incr round} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match ICG* $master]} continue
       if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+      if {[get_property $pin slack_max] < $setup_guard} continue
       set twin [$db findMaster ${base}_ASAP7_75t_R]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
@@ -57,13 +61,4 @@ dict for {name masters} $swapped {
 close $out
 
 # the wires are those of the last stage, so no routing runs here
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $kit_empty_cells $build_dir/final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $eco_corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
-report_stage hold $report_dir "" 0
+write_final $build_dir $report_dir $eco_corners hold 0
