@@ -60,8 +60,9 @@
         if (errors == 0) begin
             $display("BENCH PASS");
             $finish;
+        end else begin
+            $fatal(1, "BENCH FAIL %0d failures in test %s", errors, test_name);
         end
-        $fatal(1, "BENCH FAIL %0d failures in test %s", errors, test_name);
     endfunction
 
     always @(posedge core_clk) begin
