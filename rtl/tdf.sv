@@ -133,13 +133,15 @@ module tdf #(
     logic        staged_config_clk;
     logic        core_config_clk;
 
-    // one frame queued once this cycle's frame start is counted, formed apart from
-    // the late prefetch_frame_start that gates the staged copy's clock
-    (* keep *) logic one_frame_queued;
+    // The queue's two outcomes are formed from the register alone, so that the late
+    // frame starts of both streams only select the staged copy's clock enable.
+    (* keep *) logic one_frame_ahead;
+    (* keep *) logic two_frames_ahead;
 
     assign next_core_config = (frames_ahead == 2'd2) ? staged_config : prefetch_config;
-    assign one_frame_queued = (frames_ahead - 2'(frame_start) == 2'd1);
-    assign stage_load = prefetch_frame_start && one_frame_queued;
+    assign one_frame_ahead = (frames_ahead == 2'd1);
+    assign two_frames_ahead = (frames_ahead == 2'd2);
+    assign stage_load = prefetch_frame_start && (frame_start ? two_frames_ahead : one_frame_ahead);
 
     always_ff @(posedge core_clk) begin
         if (core_rst)

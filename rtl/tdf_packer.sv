@@ -343,32 +343,38 @@ module tdf_packer (
     assign writeback_tdata = entries[0];
 
     // reserved records
-    // Both outcomes of the pop are formed ahead, so that writeback_tready only
-    // selects between them. The keep attributes stop synthesis from sharing the two
-    // sums and comparisons, which put the late input at the head of a carry chain.
+    // The four outcomes of a tile's entry and a pop are formed ahead from the
+    // registers, so that entry_tile_start and writeback_tready, both late inputs,
+    // only select. The keep attributes stop synthesis from sharing the sums and
+    // comparisons, which put the late inputs at the head of a carry chain.
     logic [4:0] committed;
-    (* keep *) logic [4:0] committed_kept;
+    (* keep *) logic [4:0] committed_held;
+    (* keep *) logic [4:0] committed_entered;
     (* keep *) logic [4:0] committed_popped;
-    (* keep *) logic       space_kept;
-    (* keep *) logic       space_popped;
+    (* keep *) logic [4:0] committed_entered_popped;
+    (* keep *) logic [3:0] space_after;
 
-    assign committed_kept = committed
-                          + {4'd0, entry_tile_start}
-                          - {4'd0, retire && !record_owned};
-    assign committed_popped = committed_kept - 5'd2;
-    assign space_kept = committed_kept < 5'(CAPACITY);
-    assign space_popped = committed_popped < 5'(CAPACITY);
+    assign committed_held = committed - {4'd0, retire && !record_owned};
+    assign committed_entered = committed_held + 5'd1;
+    assign committed_popped = committed_held - 5'd2;
+    assign committed_entered_popped = committed_held - 5'd1;
+    assign space_after = {committed_entered_popped < 5'(CAPACITY),
+                          committed_popped < 5'(CAPACITY),
+                          committed_entered < 5'(CAPACITY),
+                          committed_held < 5'(CAPACITY)};
 
     always_ff @(posedge clk) begin
         if (rst) begin
             committed <= 5'd0;
             space_ok <= 1'b0;
-        end else if (pop) begin
-            committed <= committed_popped;
-            space_ok <= space_popped;
         end else begin
-            committed <= committed_kept;
-            space_ok <= space_kept;
+            case ({pop, entry_tile_start})
+                2'b00: committed <= committed_held;
+                2'b01: committed <= committed_entered;
+                2'b10: committed <= committed_popped;
+                default: committed <= committed_entered_popped;
+            endcase
+            space_ok <= space_after[{pop, entry_tile_start}];
         end
     end
 
