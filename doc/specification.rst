@@ -519,18 +519,19 @@ Changes after the freeze:
   block's testbench passes every run on the changed RTL. Synthesis then gives
   87,880 cells and 11,221 um2 (run-7).
 - The next values of the prefetch writer's position (``column_following``,
-  ``row_following``, ``at_row_end``, ``at_frame_first``), of the reserved-record
-  count (``committed_kept``, ``committed_popped``, ``space_kept``,
-  ``space_popped``) and the queue term of the staged configuration's clock gate
-  (``one_frame_queued``) are formed from registers alone and carry the synthesis
-  attribute ``keep``. Reason: the flat timing of ``tdf_pair`` in run-8 missed setup
-  at SS by 4.0 ps on six endpoints behind ``writeback_tready`` and
-  ``prefetch_tvalid``, and the block's own report of the same run
-  (``hold_paths.txt``) read ``space_ok`` 22.3 ps short of the 50 ps that the flow
-  keeps for a level above. ABC had shared the two sums and comparisons and put the
-  late input at the head of an 11-gate carry chain. With the attribute the input
-  only selects between the prepared values. Timed on the synthesized netlist at SS
-  with ideal clocks, the worst path from ``prefetch_tvalid`` gains 147 ps and the
-  one from ``writeback_tready`` 42 ps. Behaviour is unchanged, and the block's
-  testbench passes every run with 30 of 30 mutants caught. Synthesis then gives
-  86,717 cells and 11,160 um2 (run-9).
+  ``row_following``, ``at_row_end``, ``at_frame_first``), the four outcomes of
+  the reserved-record count for a tile's entry and a writeback pop
+  (``committed_held``, ``committed_entered``, ``committed_popped``,
+  ``committed_entered_popped``, ``space_after``) and the two queue outcomes of the
+  staged configuration's clock enable (``one_frame_ahead``, ``two_frames_ahead``)
+  are formed from registers alone and carry the synthesis attribute ``keep``.
+  Reason: the flat timing of ``tdf_pair`` in run-8 missed setup at SS by 4.0 ps on
+  six endpoints behind ``writeback_tready`` and ``prefetch_tvalid``, and the
+  block's own report of the same run (``hold_paths.txt``) read ``space_ok`` 22.3 ps
+  short of the 50 ps that the flow keeps for a level above. ABC had shared the sums
+  and comparisons and put the late inputs at the head of carry chains of up to 11
+  gates. With the attribute the late inputs only select between prepared values.
+  Timed on the synthesized netlist at SS with ideal clocks, the worst path from
+  ``prefetch_tvalid`` gains 135 ps and the one from ``writeback_tready`` 43 ps.
+  Behaviour is unchanged, and the block's testbench passes every run with 30 of 30
+  mutants caught. Synthesis then gives 87,482 cells and 11,195 um2 (run-9).
