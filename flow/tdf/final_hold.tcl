@@ -31,7 +31,10 @@ set swapped {}
 for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_fix_margin * 1e-12}]]
   if {![llength $paths]} break
-  set count 0
+
+  # Every cell is chosen before the first swap, since a swap followed by any timing
+  # query retimes the design and leaves the found paths dangling.
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -45,10 +48,16 @@ for {set round 0} {$round < $hold_fix_rounds} {incr round} {
       if {[get_property $pin slack_max] < $setup_guard} continue
       set twin [$db findMaster ${base}_ASAP7_75t_R]
       if {$twin eq "NULL"} continue
-      $inst swapMaster $twin
-      dict set swapped [$inst getName] [list $master [$twin getName]]
-      incr count
+      dict set candidates [$inst getName] [list $inst $master $twin]
     }
+  }
+
+  set count 0
+  dict for {name choice} $candidates {
+    lassign $choice inst master twin
+    $inst swapMaster $twin
+    dict set swapped $name [list $master [$twin getName]]
+    incr count
   }
   puts "hold round $round: [llength $paths] paths below $hold_fix_margin ps, $count cells to RVT, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
   if {!$count} break
