@@ -32,24 +32,29 @@ for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_fix_margin * 1e-12}]]
   if {![llength $paths]} break
 
-  # Every cell is chosen before the first swap, since a swap followed by any timing
-  # query retimes the design and leaves the found paths dangling.
-  set candidates {}
+  # The paths are read out before any other timing query, and every cell is chosen
+  # before the first swap, since a setup query or a swap retimes the design and
+  # leaves the found paths dangling.
+  set pins {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_cells -quiet -of_objects $pin] eq ""} continue
       if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master [[$inst getMaster] getName]
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match ICG* $master]} continue
-      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
-      if {[get_property $pin slack_max] < $setup_guard} continue
-      set twin [$db findMaster ${base}_ASAP7_75t_R]
-      if {$twin eq "NULL"} continue
-      dict set candidates [$inst getName] [list $inst $master $twin]
+      lappend pins $pin
     }
+  }
+  set candidates {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match ICG* $master]} continue
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+    if {[get_property $pin slack_max] < $setup_guard} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin eq "NULL"} continue
+    dict set candidates [$inst getName] [list $inst $master $twin]
   }
 
   set count 0
