@@ -27,7 +27,44 @@ foreach corner $eco_corners {
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set swapped {}
+
+# early flops
+# The routed tree ends a few ps faster than the ECO measured it on its placement
+# (run-9: earliest flop 266.3 ps at SS against the window's 270), so each clock
+# buffer that drives a flop still below the window takes its LVT twin, and then its
+# RVT twin, which have the same layout and leave every wire as it is.
+lassign $insertion_window window_low window_high
+set clock_swaps {}
+foreach slower {L R} {
+  set drivers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[dict get $corners SS] * 1e12 >= $window_low + $eco_window_guard} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} continue
+      if {![regexp {^(BUF|INV)(.*)_ASAP7_75t_(SL|L|R)$} $master -> kind size flavour]} continue
+      set order [lsearch {SL L R} $flavour]
+      if {$order >= [lsearch {SL L R} $slower]} continue
+      set twin [$db findMaster $kind${size}_ASAP7_75t_$slower]
+      if {$twin ne "NULL"} {
+        dict set drivers [$inst getName] [list $inst $master $twin]
+      }
+    }
+  }
+  dict for {name choice} $drivers {
+    lassign $choice inst master twin
+    $inst swapMaster $twin
+    set first [expr {[dict exists $clock_swaps $name] ? [lindex [dict get $clock_swaps $name] 0] : $master}]
+    dict set clock_swaps $name [list $first [$twin getName]]
+  }
+  lassign [insertion_figures core_clk SS] mean earliest latest
+  puts [format "clock buffers to %s: %d, mean %.1f ps, %.1f to %.1f ps" $slower [dict size $drivers] $mean $earliest $latest]
+}
+
+set swapped $clock_swaps
 for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_fix_margin * 1e-12}]]
   if {![llength $paths]} break
@@ -68,7 +105,7 @@ for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   if {!$count} break
 }
 set out [open $report_dir/final_hold_swaps.txt w]
-puts $out "[dict size $swapped] cells swapped to RVT on hold paths below $hold_fix_margin ps"
+puts $out "[dict size $clock_swaps] clock buffers of early flops swapped to a slower flavour, [expr {[dict size $swapped] - [dict size $clock_swaps]}] cells to RVT on hold paths below $hold_fix_margin ps"
 dict for {name masters} $swapped {
   puts $out "$name [join $masters { -> }]"
 }
