@@ -219,8 +219,10 @@ run-7) and its latest flops lie about 38 ps above its mean. Run-7 aimed at 340 p
 and 45 flops ended above 350 ps. The first root buffer adds little,
 because it mostly takes the tree's load off the port's driving cell (run-6: -4.5 ps,
 then +19.4 ps for the second). The routed ECO then delays the leaf nets of flops
-still below 273 ps, and the last stage moves a flop more than 40 um from its leaf
-to the nearest other leaf.
+still below 273 ps. The later routing moves those flops a few ps earlier again
+(run-9: from 273.0 ps to 266.3 ps), so the hold stage gives each clock buffer or
+gate clone that drives a flop still below 273 ps its LVT twin, and then its RVT twin,
+which have the same layout and leave the wires as they are.
 
 After the tree the constraints are read again, so that the port budgets count from
 the mean arrival, and timing is repaired at SS and FF together. The flow frees

@@ -31,8 +31,9 @@ set block [ord::get_db_block]
 # early flops
 # The routed tree ends a few ps faster than the ECO measured it on its placement
 # (run-9: earliest flop 266.3 ps at SS against the window's 270), so each clock
-# buffer that drives a flop still below the window takes its LVT twin, and then its
-# RVT twin, which have the same layout and leave every wire as it is.
+# buffer or gate clone that drives a flop still below the window takes its LVT twin,
+# and then its RVT twin, which have the same layout and leave every wire as it is.
+# Most such flops hang directly on a gate clone.
 lassign $insertion_window window_low window_high
 set clock_swaps {}
 foreach slower {L R} {
@@ -44,8 +45,7 @@ foreach slower {L R} {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} continue
-      if {![regexp {^(BUF|INV)(.*)_ASAP7_75t_(SL|L|R)$} $master -> kind size flavour]} continue
+      if {![regexp {^(BUF|INV|ICG)(.*)_ASAP7_75t_(SL|L|R)$} $master -> kind size flavour]} continue
       set order [lsearch {SL L R} $flavour]
       if {$order >= [lsearch {SL L R} $slower]} continue
       set twin [$db findMaster $kind${size}_ASAP7_75t_$slower]
