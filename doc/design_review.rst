@@ -35,10 +35,10 @@ specification gives. The last column names the test or run that covers the case.
    R7    medium    One bank of vectors could not serve a block row    Two banks of 124 vectors; entry waits for a        bench run ``vectors``
                    while the next one arrived.                        block row's vectors; early words are dropped and
                                                                       counted.
-   R8    high      Views written with a driving cell on the clock     Views written from a copy of the SDC without       Liberty-against-flat script (run-8:
-                   port carry about 25 ps in every arc.               that driving cell, one corner a session.           worst 1.3 ps at SS, passes)
-   R9    medium    No clock tree holds 270 to 350 ps at all three     The window is held at SS; TT and FF insertion      insertion-delay script (run-8:
-                   corners.                                           delays are measured and stated.                    270.0 to 320.7 ps at SS, passes)
+   R8    high      Views written with a driving cell on the clock     Views written from a copy of the SDC without       Liberty-against-flat script (run-9:
+                   port carry about 25 ps in every arc.               that driving cell, one corner a session.           worst 1.5 ps at SS, passes)
+   R9    medium    No clock tree holds 270 to 350 ps at all three     The window is held at SS; TT and FF insertion      insertion-delay script (run-9:
+                   corners.                                           delays are measured and stated.                    272.9 to 316.8 ps at SS, passes)
    R10   high      A slot released when the last read was issued,     The release waits for the capture of that read     bench run ``upward``
                    with the capture frozen, let the reissued read     in a cycle in which the pipeline advanced.
                    meet a prefetch write.

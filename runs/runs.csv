@@ -48,3 +48,15 @@ run-8,final,-15.8,-79.3,-4.0,,0,24798.6,4a275d0-dirty
 run-8,hold,-22.3,-164.5,0.7,,0,24798.6,4a275d0-dirty
 run-8,final,-196.2,-15872.3,-238.5,,0,9821.7,4a275d0-dirty
 run-8,final,-194.5,-15641.8,-236.9,,0,9821.7,24cffaf-dirty
+run-9,global_place,-31.1,-2021.7,12.2,,,12247.8,0f7ac74
+run-9,detail_place,-31.2,-2508.7,11.8,,,12247.8,0f7ac74-dirty
+run-9,clock,-14.4,-26.9,5.6,,,13245.8,0f7ac74-dirty
+run-9,global_route,-8.4,-11.5,6.0,0,,13260.7,0f7ac74-dirty
+run-9,route,-4.1,-9.6,-2.7,,0,24798.6,0f7ac74-dirty
+run-9,eco,-4.3,-5.4,2.5,,0,24798.6,0f7ac74-dirty
+run-9,final,7.9,0.0,-10.3,,0,24798.6,0f7ac74-dirty
+run-9,hold,7.9,0.0,3.5,,0,24798.6,007342b-dirty
+run-9,final,-148.5,-14698.3,-229.8,,0,9821.7,007342b-dirty
+run-9,hold,7.9,0.0,3.5,,0,24798.6,0c2d194-dirty
+run-9,hold,7.9,0.0,3.5,,0,24798.6,202fbcb-dirty
+run-9,final,-148.5,-14698.3,-229.8,,0,9821.7,202fbcb-dirty

@@ -11,9 +11,9 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-8: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-9: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the final routed `tdf` of run-8, north at the top, with M3 to M7:
+The picture shows the final routed `tdf` of run-9, north at the top, with M3 to M7:
 the M5 to M7 supply straps, the signal wires of the logic column, and the M7 wires
 that cross the bank column on the east edge. `runs/tdf_units.png` shows the placed
 registers by unit.
@@ -22,119 +22,109 @@ Status
 ------
 
 The project's sign-off is the installed `signoff` command; only SIGNOFF PASS is
-signed off. **`tdf` is signed off at run-8; `tdf_pair` is not.** Figures come
-from run-8 (`runs/run-8.rst`), a `make signoff` in a clean clone with an empty
-`build/`: the block was built from commit 4a275d0, and the pair and both sign-off
-runs from commit 24cffaf, which changes only the pair's pins and `signoff/pending`.
-The sign-off figures are recorded in `runs/signoff.csv`.
+signed off. **`tdf` is signed off at run-9; `tdf_pair` is not.** Figures come
+from run-9 (`runs/run-9.rst`), a `make signoff` in a clean clone with an empty
+`build/`, which ended with status 0. Its stages up to the swap stage ran at commit
+0f7ac74, and the hold stage and everything after it at commit 202fbcb, after two
+fixes of the hold stage (run record). No input of the earlier stages differs
+between the two commits. The sign-off figures are recorded in `runs/signoff.csv`.
 
 - `tdf`: SIGNOFF PASS, 27 passed, and `signoff run signoff/tdf.toml --release`
-  SIGNOFF PASS, 28 passed, on the same database. Func setup +6.0 ps at SS, hold
-  +0.7 ps at FF, shift setup and hold met, drc, lvs, equiv, ir, gatesim, mutants,
+  SIGNOFF PASS, 28 passed, on the same database. Func setup +16.7 ps at SS, hold
+  +3.5 ps at FF, shift setup and hold met, drc, lvs, equiv, ir, gatesim, mutants,
   crossings and clocks pass.
-- `tdf_pair`: SIGNOFF OPEN, 24 passed, open: ir, parasitics and slack. Its open items are its three `tool:` rows, each with an own
-  check passing in its place. Flat timing of the pair, an own check, misses func
-  setup at SS by 4.0 ps on six endpoints (below).
-- Release 1.0 is this README's commit (section Release 1.0).
+- `tdf_pair`: SIGNOFF OPEN, 24 passed, open: ir, parasitics and slack. These are
+  its three `tool:` rows, each with an own check passing in its place. Every own
+  check passes, flat timing of the pair included.
+- Release 1.1 is this README's commit (section Release 1.1).
 
 Targets
 -------
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload`, run-8 sign-off |
+| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload`, run-9 sign-off |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | func setup +6.0 ps; shift setup +383.9 ps (scan outputs) | run-8 sign-off |
-| hold | 8 ps uncertainty | func +0.7 ps at FF; shift +0.7 ps at FF | run-8 sign-off |
-| cells | planned 100,000 | 87,880 synthesized | run-8 |
-| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-8 sign-off |
-| SLVT share | at most 25 % | 3.34 % | run-8 own check |
-| insertion delay | 270 to 350 ps at SS | 270.0 to 320.7 ps, mean 293.5 ps | run-8 own check |
-| skew | 80 ps | 50.6, 45.5, 43.0 ps at SS, TT, FF | run-8 own check |
-| static IR drop, `tdf` | 0.8 % | VDD 0.47 %, VSS 0.52 % (typical corner) | run-8 sign-off |
-| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.33 % and 1.36 % | run-8 own check |
-| DRC, LVS | no class beyond a stock block's | both pass | run-8 sign-off |
-| Liberty against flat timing | 10 ps, every port arc | worst 1.3, 1.0, 0.9 ps at SS, TT, FF | run-8 own check |
-| two abutted instances on the models | setup and hold | met in func and shift at SS and FF (inputs +16.0 ps, chain hold +142.8 ps at FF) | run-8 own check |
-| flat timing of the pair | setup and hold, every mode | func setup -4.0 ps at SS on 6 endpoints; the rest met | run-8 own check |
-| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-8 own check |
+| core clock | 1.0 GHz at SS | func setup +16.7 ps; shift setup +392.7 ps | run-9 sign-off |
+| hold | 8 ps uncertainty | func +3.5 ps at FF; shift +3.5 ps at FF | run-9 sign-off |
+| cells | planned 100,000 | 87,476 synthesized | run-9 |
+| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-9 sign-off |
+| SLVT share | at most 25 % | 2.74 % | run-9 own check |
+| insertion delay | 270 to 350 ps at SS | 272.9 to 316.8 ps, mean 284.1 ps | run-9 own check |
+| skew | 80 ps | 43.9, 40.9, 40.0 ps at SS, TT, FF | run-9 own check |
+| static IR drop, `tdf` | 0.8 % | VDD 0.47 %, VSS 0.52 % (typical corner) | run-9 sign-off |
+| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.32 % and 1.35 % | run-9 own check |
+| DRC, LVS | no class beyond a stock block's | both pass | run-9 sign-off |
+| Liberty against flat timing | 10 ps, every port arc | worst 1.5, 1.2, 1.0 ps at SS, TT, FF | run-9 own check |
+| two abutted instances on the models | setup and hold | met in func and shift at SS and FF (inputs +31.0 ps at SS, chain hold +120.3 ps at FF) | run-9 own check |
+| flat timing of the pair | setup and hold, every mode | met in func and shift at SS and FF (func setup +11.6 ps at SS, hold +3.5 ps at FF) | run-9 own check |
+| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-9 own check |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-8 own check |
-| outputs known after reset | no control output unknown | met on the final netlist | run-8 own check |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-9 own check |
+| outputs known after reset | no control output unknown | met on the final netlist | run-9 own check |
 
 Closed
 ------
 
 - RTL of every unit, bit-exact against the reference model on every case. The
-  stream markers leave straight from flops since run-7 (specification, section
-  RTL freeze).
-- Benches: the block's 11 runs and the pair's 10 pass. Mutants: 30 of 30 at the
-  block; 28 of 30 and 20 of 20 control at the pair, one survivor proved equivalent
+  stream markers leave straight from flops since run-7, and the late stream
+  handshakes only select between prepared values since run-9 (specification,
+  section RTL freeze).
+- Benches: the block's 11 runs and the pair's 10 pass, and a failing run ends with a
+  nonzero exit status. Mutants: 29 of 30 and 20 of 20 control at the block; 27 of 30
+  and 20 of 20 control at the pair, one survivor proved equivalent
   (`make prove-mutants`).
 - `tdf` to GDS and signed off: synthesis, scan with a balanced scan enable tree,
   floorplan, placement, clock tree, routing, a routed ECO, a last stage of threshold
   swaps and a hold stage, at 0 routing violations. Views: LEF, and a late and an
   early Liberty view at each of SS, TT and FF; `make handoff` collects the hand-off
-  set from the final database.
-- Own checks on the final block: scan shift, four-state reset, SLVT share, mode
-  coverage, insertion and skew, and Liberty against flat timing pass.
-- `tdf_pair` routed to 0 violations with a GDS on the final views; the pair on the
-  views and the pair's own drop pass.
-- CI (`make ci`): passed on 4a275d0 in a clean clone (17 passed, 0 failed, 15
-  minutes). The later commits add the mutant proof step (`make prove-mutants
-  test-prove-mutants`, run by hand and passing), a make rule for the final netlist,
-  the pair's pin move and documents. A CI run on 59528bb failed its `cases` step, because the
-  generated-case comparison did not leave out the new proof inputs in
-  `tests/cases/mutants/`; the comparison now leaves them out and passes when run by
-  hand. CI was not run again on the final commit.
+  set from the final database (run-9, commit 202fbcb).
+- Own checks on the final block and the pair all pass: scan shift, four-state
+  reset, SLVT share, mode coverage, insertion and skew, Liberty against flat timing,
+  flat timing of the pair, the pair on the views and the pair's own drop.
+- `tdf_pair` routed to 0 violations with a GDS on the final views.
+- CI (`make ci`): passed on 7293469 in a clean clone (18 passed, 0 failed, about
+  20 minutes). The later commits change the hold stage, documents and run records,
+  none of which CI runs; CI was not run on them.
 
 Open
 ----
 
 Each is a row of `signoff/pending`.
 
-- Flat timing of the pair (`flat_timing_pair`): func setup -4.0 ps at SS on six
-  endpoints behind `writeback_tready` and `prefetch_tvalid`. The pair's port buffer
-  and wire take about 32 ps there, and the block keeps 27.7 ps of the 50 ps that its
-  flow reserves. This is the third build to miss it (run-6 -26.1 ps, run-7 -1.2 ps),
-  each time on the same two inputs. A register rank behind them, or a hold stage that
-  leaves setup paths alone, would close it. The models, which are the requirements'
-  criterion, pass.
 - `tdf_pair` sign-off, `tool:` rows: port budgets (`tdf_pair:slack`, the
   mean-arrival reference finds no register inside a view), the abutted nets
   (`tdf_pair:parasitics`, taken as unrouted), and IR drop (`tdf_pair:ir`, each
   instance's current drawn at one node). Their own checks: `make check-pair-views`
-  (passes in func and shift at SS and FF), flat timing of the pair, and
-  `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes). These three rows are what
-  holds the pair's release bars open.
+  (passes in func and shift at SS and FF), flat timing of the pair (passes), and
+  `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes). These three rows hold the
+  pair's release bars open; the pair's `--release` run was not repeated at run-9.
 
 Also open or weak, outside the sign-off's list:
 
-- The release's figures come from run-8's clone, whose last runs were made by hand
-  after its `make signoff` stopped on stale rows of `signoff/pending` (run record).
-  `make signoff` of the release commit itself was not run.
-- One pair mutant survives unproved: `a_odd` in the prior-store writer, argued
-  equivalent (the bank returns the old word during a write, and the next cycle's
-  write restores it while no read can reach that slot), checked by simulation only.
-- The benches print `BENCH FAIL` but end with exit status 0; the sign-off reads
-  their output, a script reading only the status would not.
-- The hold stage repeats the end of `route_and_finish`, and its RVT swaps do not
-  look at setup.
+- Mutant survivors without a test in run-9: at the block, `read_bank` of the vector
+  store's reader inverted (the runs never offer both vector banks a frame-start row
+  at one entry); at the pair, bit 1 of `committed_entered_popped` in `u_west` (used
+  only when a tile enters in the cycle of a pop), and `a_odd` in the prior-store
+  writer, argued equivalent (the bank returns the old word during a write, and the
+  next cycle's write restores it while no read can reach that slot) and checked by
+  simulation only.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file.
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is the commit that carries this section. It contains the RTL, the
-benches, the constraints, the flow and the sign-off configuration that built run-8,
-with the hand-off set that `make handoff` collects from the final database: the
-GDS (the bank cells are empty, since the kit's bank model has a LEF and no layout),
-the LEF abstract, late and early Liberty at SS, TT and FF, the netlist, one SPEF
-(the kit has one set of extraction rules, so every corner reads the same one), and
-the SDC of each mode. `tdf` signs off at its targets and passes the release bars.
-Two abutted instances time clean on the models. `tdf_pair` is not signed off, for
-its three `tool:` rows, and flat timing of the pair misses by 4.0 ps (Open).
+Release 1.1 is the commit that carries this section, and replaces release 1.0
+(tag v1.0, figures of run-8, where flat timing of the pair missed by 4.0 ps). It
+contains the RTL, the benches, the constraints, the flow and the sign-off
+configuration that built run-9, with the hand-off set that `make handoff` collects
+from the final database: the GDS (the bank cells are empty, since the kit's bank
+model has a LEF and no layout), the LEF abstract, late and early Liberty at SS, TT
+and FF, the netlist, one SPEF (the kit has one set of extraction rules, so every
+corner reads the same one), and the SDC of each mode. `tdf` signs off at its
+targets and passes the release bars. Two abutted instances time clean on the models
+and flat. `tdf_pair` is not signed off, for its three `tool:` rows (Open).
 
 Layout of the repository
 ------------------------
