@@ -10,10 +10,10 @@ Instance 0 receives the chain and the ring from the SoC, and instance 3 returns
 them. ``tdf_pair``, the project's own level of two abutted instances (``u_west`` and
 ``u_east``), is the reference for this abutment. It is not signed off.
 
-Every figure names the run that made it. Run-8 is the last complete run, a rebuild
-from an empty build folder, and the block's sign-off gave SIGNOFF PASS on it (27
-checks passed, and 28 in the release run). Figures of earlier runs stand where
-run-8 did not measure them again.
+Every figure names the run that made it. Run-9 is the last complete run, a
+rebuild of the block and the pair from an empty build folder, and the block's sign-off gave SIGNOFF PASS on it
+(27 checks passed, and 28 in the release run). Figures of earlier runs stand where
+run-9 did not measure them again.
 
 Hand-off views
 --------------
@@ -25,49 +25,49 @@ session that writes a Liberty view print the database they read with its md5
 checksum in their logs, and the target stops unless all seven name the final
 database with its present checksum. The table gives the target and script that
 make each view. Every view but the two constraint files comes from the block's
-final database. Every file of the set was made by run-8, and its manifest names
-run-8's final database.
+final database. Every file of the set was made by run-9, and its manifest names
+run-9's final database.
 
-.. table:: Hand-off views (run-8)
+.. table:: Hand-off views (run-9)
 
    ====================  =============================================  ===============================  =====
    File                  Contents                                       Target, script                   Run
    ====================  =============================================  ===============================  =====
-   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-8
+   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-9
                          cells, bank cells empty                        ``def2stream.py`` (Makefile)
-   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-8
+   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-9
                          VSS straps on M7 and an obstruction on M1 to   ``flow/tdf/abstract.tcl``
                          M7
-   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-8
+   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-9
                                                                         ``flow/tdf/views.tcl``
-   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-8
-   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-8
-   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-8
+   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-9
+   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-9
+   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-9
                                                                         ``flow/tdf/views.tcl``,
                                                                         ``flow/tdf/early_view.py``
-   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-8
-   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-8
-   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-8
+   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-9
+   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-9
+   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-9
                                                                         ``flow/tdf/final_swap.tcl``
-   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-8
+   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-9
                          every corner                                   ``flow/tdf/final_swap.tcl``
-   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-8
+   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-9
                          ``constraints/tdf_func.sdc``
-   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-8
+   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-9
                          ``constraints/tdf_shift.sdc``
-   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-8
+   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-9
                                                                         ``scripts/handoff.sh``
    ====================  =============================================  ===============================  =====
 
 The kit's bank model (``fakeram_256x64``) has a LEF and no layout, so the six bank
 cells are empty in ``tdf.gds``. The GDS holds the standard cells and every wire and
 via of the block, and the bank layouts must be placed into those cells before the
-chip's GDS is complete. The block's DRC and LVS of run-8 took the banks as their LEF
+chip's GDS is complete. The block's DRC and LVS of run-9 took the banks as their LEF
 pins.
 
 The kit has one set of extraction rules, so ``tdf.spef`` is extracted once and
 serves SS, TT and FF alike. The parasitics of the three corners are therefore
-identical (80.42 pF of wire capacitance at each in the run-8 sign-off), and the
+identical (77.56 pF of wire capacitance at each in the run-9 sign-off), and the
 corners differ only in their cell libraries. A level above that needs a spread of
 wire resistance and capacitance between corners must add it itself.
 
@@ -110,36 +110,37 @@ output, combinational arcs and the latest clock sink, and the early model on hol
 the early clock-to-output and combinational arrivals and the earliest clock sink.
 Run-6 had one model a corner, and 664 of its 677 arcs over 10 ps at the three
 corners were early arrivals read from the late table. On run-6's database with both
-models, the check had 10 arcs over 10 ps at SS, against 325 with one. Run-8's models
-have 2,256 arcs a corner, and none lies more than 1.3 ps from flat timing.
+models, the check had 10 arcs over 10 ps at SS, against 325 with one. Run-9's models
+have 2,256 arcs a corner, and none lies more than 1.5 ps from flat timing.
 
-.. table:: Liberty check, arcs more than 10 ps from flat timing (run-6 and run-8)
+.. table:: Liberty check, arcs more than 10 ps from flat timing (run-6 and run-9)
 
    ======  =========================  ============================
-   Corner  run-6, one model a corner  run-8, late and early models
+   Corner  run-6, one model a corner  run-9, late and early models
    ======  =========================  ============================
-   SS      325                        0 (worst 1.3 ps)
-   TT      271                        0 (worst 1.0 ps)
-   FF      81                         0 (worst 0.9 ps)
+   SS      325                        0 (worst 1.5 ps)
+   TT      271                        0 (worst 1.2 ps)
+   FF      81                         0 (worst 1.0 ps)
    ======  =========================  ============================
 
 The arcs below need care at the level above. The scan arcs exist only because
 ``scan_en`` is free in the models, and holding ``scan_en`` at 0 removes them. The
 ``tlast`` and ``tuser`` outputs of the result and writeback streams come straight
 from flops, a change made after the RTL freeze (specification, section RTL freeze).
-The two stream inputs of the table have the least setup margin of any input.
+Of all inputs, ``writeback_tready`` has the least setup margin, followed by
+``costs_tuser`` and then ``prefetch_tvalid``.
 
-.. table:: Arcs of the timing models that need care (run-8, SS)
+.. table:: Arcs of the timing models that need care (run-9, SS)
 
    ===========================  =============================================  ===============================
    Arc                          Note                                           Liberty check
    ===========================  =============================================  ===============================
-   ``scan_en`` to ``scan_out``  through the port buffer of ``scan_en`` and     101 to 110 ps, within 0.8 ps
-                                the AND gate at each ``scan_out`` pin (see     of flat
+   ``scan_en`` to ``scan_out``  through the port buffer of ``scan_en`` and     99.5 to 108.4 ps, within
+                                the AND gate at each ``scan_out`` pin (see     0.8 ps of flat
                                 Scan)
    ``scan_out`` clock to        stays in the models although ``scan_out``      within 0.8 ps of flat
    output                       reads 0 while ``scan_en`` is 0
-   ``scan_en`` setup, hold      at ``core_clk`` and ``ring_clk``, timed by     setup up to 547.8 ps, within
+   ``scan_en`` setup, hold      at ``core_clk`` and ``ring_clk``, timed by     setup up to 564.6 ps, within
                                 the block's shift mode only                    0.1 ps of flat
    ``results_tlast``,           straight from flops                            within 0.9 ps of flat
    ``results_tuser``,
@@ -147,16 +148,16 @@ The two stream inputs of the table have the least setup margin of any input.
    ``writeback_tuser`` clock
    to output
    ``writeback_tready``,        the flow's final timing meets their budgets    within 0.1 ps of flat
-   ``prefetch_tvalid`` setup    with 27.7 and 30.2 ps to spare, so the port
+   ``prefetch_tvalid`` setup    with 57.9 and 72.3 ps to spare, so the port
                                 buffer and wire that a level above puts in
-                                front of them must stay within about 28 ps
+                                front of them must stay within about 58 ps
                                 (see Port budgets)
    ===========================  =============================================  ===============================
 
 A level above that derates cell delays, as ``tdf_pair`` does, scales the models'
 delay arcs and leaves their setup and hold arcs as written, and the block's own 5 %
 derate is not in the models. Against flat timing with the block's derates, the setup
-arcs of the stream inputs read 19.9 to 33.8 ps short at SS (run-8, columns of the
+arcs of the stream inputs read 18.4 to 32.0 ps short at SS (run-9, columns of the
 Liberty check that it does not judge).
 
 Abutment and pins
@@ -170,7 +171,7 @@ of the level above should reach its pin on the pin's layer from straight outside
 the edge. The obstruction of the LEF covers M1 to M7 over the whole outline, so the
 level above routes across an instance only on M8 and M9.
 
-.. table:: North and south pins (tdf.lef, run-8)
+.. table:: North and south pins (tdf.lef, run-9)
 
    =====  ==============================================  ====  ==================  ======
    Edge   Ports, west to east                             Pins  x, um               Layers
@@ -197,12 +198,12 @@ level above routes across an instance only on M8 and M9.
 
 Every east pin has the offset and the layer of the west pin of the same name with
 ``out`` for ``in``, so that the chain and the ring connect by abutment. The
-floorplan check holds this rule in CI, and all 42 pairs of the run-8 LEF meet it.
+floorplan check holds this rule in CI, and all 42 pairs of the run-9 LEF meet it.
 The west pins lie at x = 0 and the east pins at x = 88.128 um. The chain pins are
 centred on the edge, and the ring pins lie on the rows between bank 0 and the north
 edge, so that the ring output buffers stand at their pins.
 
-.. table:: West and east pins, all on M6 (tdf.lef, run-8)
+.. table:: West and east pins, all on M6 (tdf.lef, run-9)
 
    ====================  =====================  ========
    West pin (input)      East pin (output)      y, um
@@ -257,13 +258,13 @@ abutted instances compose without hold repair between them. Skew between the clo
 pins of neighbouring instances comes off the crossing's margins, which flat timing
 of the pair gives.
 
-.. table:: Crossing from u_west to u_east, flat timing of the pair (run-8)
+.. table:: Crossing from u_west to u_east, flat timing of the pair (run-9)
 
    ======  ======================  =====================
    Corner  Setup slack, ps         Hold slack, ps
    ======  ======================  =====================
-   SS      453.2                   189.4
-   FF      676.0                   93.9
+   SS      372.0                   188.8
+   FF      634.1                   91.5
    ======  ======================  =====================
 
 ``tdf_pair`` places its instances at (8.64, 17.28) and (96.768, 17.28) um. It keeps
@@ -289,18 +290,18 @@ Clocks
 resets. The clock tree is built inside the block, and the level above drives each
 clock pin only. The flow adds root buffers in front of the ``core_clk`` tree when the
 tree alone falls short of its target mean insertion delay, 325 ps on placement
-parasitics. In run-8 the tree alone reached 324.1 ps, so none was added.
+parasitics. In run-9 the tree alone reached 323.1 ps, so none was added.
 ``ring_clk`` drives its tree directly. The LEF marks both pins USE SIGNAL, and the
 timing models mark them as clock pins. The pair's tree builder took the clock pins
 of both instances as its sinks.
 
-.. table:: Clock pins (run-8)
+.. table:: Clock pins (run-9)
 
    ============  ======  ========  =====  ===================================
    Pin           Edge    x, um     Layer  Input capacitance at SS, fF
    ============  ======  ========  =====  ===================================
-   ``core_clk``  north   44.556    M5     11.60
-   ``ring_clk``  north   45.584    M7     8.58
+   ``core_clk``  north   44.556    M5     10.59
+   ``ring_clk``  north   45.584    M7     7.63
    ============  ======  ========  =====  ===================================
 
 The core clock's insertion delay is held to 270 to 350 ps at every flop at SS, the
@@ -309,39 +310,39 @@ within 80 ps at every corner. Each figure lies midway between the early and the
 late arrival, with the derates and the clock port's driving cell of the functional
 constraints.
 
-.. table:: Core clock insertion delay at the flops (run-8 final)
+.. table:: Core clock insertion delay at the flops (run-9 final)
 
    ======  ======  =======  =======  =======  =======  ======================
    Corner  Flops   Min ps   Mean ps  Max ps   Skew ps  Port registers, ps
                                                        from the mean
    ======  ======  =======  =======  =======  =======  ======================
-   SS      13,097  270.0    293.5    320.7    50.6     -17.5 to +22.0
-   TT      13,097  210.0    229.8    255.5    45.5     -15.9 to +20.7
-   FF      13,097  178.2    196.8    221.2    43.0     -15.4 to +19.3
+   SS      13,097  272.9    284.1    316.8    43.9     -10.7 to +32.7
+   TT      13,097  210.7    221.6    251.7    40.9     -8.5 to +29.8
+   FF      13,097  177.5    188.9    217.6    40.0     -8.7 to +27.5
    ======  ======  =======  =======  =======  =======  ======================
 
-The clock pins of the six banks arrive at 278.5 to 334.1 ps at SS (run-8), an
+The clock pins of the six banks arrive at 292.8 to 321.8 ps at SS (run-9), an
 estimate, since the bank model has a typical view only. The ring clock's mean
-arrival is 107.0 ps at SS, 80.5 ps at TT and 66.5 ps at FF, with its port registers
-within 7.2 ps of the mean at SS (run-8 sign-off). Both timing models of a corner
+arrival is 104.8 ps at SS, 78.9 ps at TT and 65.5 ps at FF, with its port registers
+within 7.4 ps of the mean at SS (run-9 sign-off). Both timing models of a corner
 also state the same clock tree path for each clock pin, without derates and without
-the driving cell, which therefore differs from these tables (``core_clk`` rise 240.7
-to 314.6 ps and ``ring_clk`` rise 77.9 to 92.2 ps at SS, run-8).
+the driving cell, which therefore differs from these tables (``core_clk`` rise 242.9
+to 301.9 ps and ``ring_clk`` rise 78.2 to 92.3 ps at SS, run-9).
 
 The port budgets count from the mean arrival of the clock at the block's registers,
 and the models include the block's insertion delay in every clock-to-output, setup
 and hold arc. The SoC's tree must therefore treat each ``core_clk`` pin as a sink
-with an insertion delay of its own equal to the block's mean, 293.5 ps at SS
-(run-8), and balance its own registers that exchange data with an instance against
+with an insertion delay of its own equal to the block's mean, 284.1 ps at SS
+(run-9), and balance its own registers that exchange data with an instance against
 the arrival at that pin plus this mean. The tree must also reach the four
 ``core_clk`` pins with equal delay, since the chain crosses between them. The
-block's insertion falls to 229.8 ps at TT and 196.8 ps at FF (run-8), so a tree
+block's insertion falls to 221.6 ps at TT and 188.9 ps at FF (run-9), so a tree
 balanced at SS must be checked at the other corners too.
 
 ``tdf_pair`` shows the root on its own, since it has no registers. Its tree is one
 BUFx12 at the middle of the north margin and one BUFx12 for each instance. In flat
 timing at SS the late edge reaches ``u_west``'s ``core_clk`` pin about 66 ps after
-the edge at the pair's pin (run-8). A level without registers of its own has its
+the edge at the pair's pin (run-9). A level without registers of its own has its
 budgets counted from the clock edge at its pins by the sign-off command's
 mean-arrival reference, which finds no register inside the instances' views. Its
 port paths then carry the instances' whole insertion delay (see Open items). The
@@ -349,11 +350,10 @@ pair's flat timing, which sees every register of both instances, judges its budg
 instead, and so does ``make check-pair-views``, which times the pair on the late and
 early models at SS and FF in both modes. It counts the port delays from each
 instance's mean register arrival, the pair's clock arrival at the instance's
-``core_clk`` pin plus the block's mean flop insertion. On run-8 it meets setup and
+``core_clk`` pin plus the block's mean flop insertion. On run-9 it meets setup and
 hold in both modes at SS and FF on the chain, the ring and every port. Input setup
-reads +16.0 ps at SS behind ``writeback_tready`` and ``prefetch_tvalid``, the
-chain's hold +281.1 ps at SS and +142.8 ps at FF, and the ring's hold +235.0 ps at
-SS and +127.3 ps at FF.
+reads +31.0 ps at SS behind ``writeback_tready``, the chain's hold +219.6 ps at SS
+and +120.3 ps at FF, and the ring's hold +250.9 ps at SS and +132.7 ps at FF.
 
 Port budgets
 ------------
@@ -393,9 +393,14 @@ above puts in front of each input pin. These came to about 40 ps in the pair, wh
 flat timing missed setup by 26.1 ps at SS behind ``prefetch_tuser`` and
 ``writeback_tready`` (run-6). Sign-off and the hand-off constraints read the budgets
 as the table gives them. In run-8 the block kept only 27.7 ps of the 50 ps behind
-``writeback_tready`` and 30.2 ps behind ``prefetch_tvalid``, and the pair's port
-buffer and wire take about 32 ps there, so flat timing of the pair misses setup by
-4.0 ps at SS on six endpoints behind these two inputs (see Open items).
+``writeback_tready``, and flat timing of the pair missed setup by 4.0 ps at SS.
+The stream input paths were then restructured, so that the late handshakes
+``writeback_tready`` and ``prefetch_tvalid`` only select between values formed
+from registers (specification, section RTL freeze). In run-9 the flow meets its
+50 ps input margin, with +7.9 ps behind ``writeback_tready`` and +22.3 ps behind
+``prefetch_tvalid`` at the hold stage. Flat timing of the pair passes in both modes
+at SS and FF, with func setup +11.6 ps at SS behind ``writeback_tready`` and hold
++3.5 ps at FF.
 
 Resets
 ------
@@ -544,7 +549,7 @@ Each instance has eight VDD and eight VSS straps on M7, 0.544 um wide and 10.8 u
 apart for each net, which are its supply pins. The chip's M8 and M9 grid connects to
 them.
 
-.. table:: Supply pins (tdf.lef, run-8)
+.. table:: Supply pins (tdf.lef, run-9)
 
    ======  =====  ======  ============================  ===================
    Net     Layer  Straps  Strap centres, x in um        Extent, y in um
@@ -554,23 +559,23 @@ them.
    ======  =====  ======  ============================  ===================
 
 The block's sign-off computes power at TT only, from the activity of the bench's
-``workload`` run in functional mode at 1.0 GHz. No figure at SS exists for run-8.
+``workload`` run in functional mode at 1.0 GHz. No figure at SS exists for run-9.
 Activity comes from a run without cell delays, so glitch power is left out, and the
 banks' power is only what their model states, so the power and the drop are
 estimates.
 
-.. table:: Power of one instance, TT, run-8 sign-off (estimate)
+.. table:: Power of one instance, TT, run-9 sign-off (estimate)
 
    =====================================  ==========
    Item                                   Value
    =====================================  ==========
-   total                                  71.33 mW
+   total                                  70.19 mW
    banks                                  34.97 mW
-   clock network                          11.88 mW
-   leakage                                0.98 mW
-   current at 0.70 V                      101.9 mA
-   four instances, power                  285.3 mW
-   four instances, current at 0.70 V      407.6 mA
+   clock network                          10.81 mW
+   leakage                                0.96 mW
+   current at 0.70 V                      100.3 mA
+   four instances, power                  280.8 mW
+   four instances, current at 0.70 V      401.1 mA
    =====================================  ==========
 
 The static drop is shared between the levels. ``tdf`` may drop 0.8 % of the supply
@@ -578,7 +583,7 @@ from its M7 straps to its cells, the level above 1.2 % from the bumps to those
 straps, and the two together 2 % on each rail. The limit of ``tdf_pair`` is that
 1.2 %, and an SoC grid that takes its place is held to the same.
 
-.. table:: Static drop, run-8 (estimate)
+.. table:: Static drop, run-9 (estimate)
 
    ===========  ===========================  =======  ==============================================
    Level        Span                         Limit    Result
@@ -588,7 +593,7 @@ straps, and the two together 2 % on each rail. The limit of ``tdf_pair`` is that
    above        bumps to the M7 straps       1.2 %    ``tdf_pair`` own check: VDD 0.81 %, VSS 0.78 %
                                                       of 0.63 V
    together     bumps to the cells, each     2 %      ``tdf_pair`` own check with the block's drop:
-                rail                                  VDD 1.33 %, VSS 1.36 % of 0.63 V
+                rail                                  VDD 1.32 %, VSS 1.35 % of 0.63 V
    ===========  ===========================  =======  ==============================================
 
 ``tdf_pair`` feeds its M8 and M9 grid from bumps on a 21.6 um grid, twice the pitch
@@ -601,7 +606,7 @@ SS, and every drop is given as a share of the SS supply, 0.63 V. The block's wor
 drop is added for the figure of both levels together. An SoC grid must be checked in
 the same way to be compared with the 1.2 %. The sign-off's own analysis of the pair
 still draws each instance's whole current at one node (see Open items), so its
-figure, 5.96 % on VDD and 5.46 % on VSS at ``u_west`` in run-8, measures the few grid
+figure, 5.87 % on VDD and 5.38 % on VSS at ``u_west`` in run-9, measures the few grid
 segments next to that node.
 
 Scan
@@ -618,7 +623,7 @@ and one root beside the port buffer. The arcs from ``scan_en`` to ``scan_out``
 therefore pass only the port buffer and an AND gate. The chain order is written to
 ``build/tdf/scan_chains.txt``, which is not among the hand-off views.
 
-.. table:: Scan chains (run-8)
+.. table:: Scan chains (run-9)
 
    =====  ============  ======
    Chain  Clock         Flops
@@ -637,8 +642,8 @@ The first stages of the nine synchronizers are plain flops and lie on no chain. 
 shift mode both clock ports carry the 200 MHz shift clock and ``scan_en`` and
 ``scan_mode`` are 1, which opens every clock gate and bypasses the reset
 synchronizers, so the tester controls both resets. A load of the longest chain
-takes 1,871 shift cycles (run-8). The own scan shift check passed on every chain of
-the run-8 netlist, and the sign-off's equivalence checks compared the netlist with
+takes 1,871 shift cycles (run-9). The own scan shift check passed on every chain of
+the run-9 netlist, and the sign-off's equivalence checks compared the netlist with
 ``scan_en`` at 0 only.
 
 The shift constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free, with an
@@ -650,21 +655,22 @@ the two clocks is not timed in this mode. A level above timed with OpenSTA must
 leave ``scan_en`` free in shift mode too, as the pair's shift constraints do. The
 mode check (``make check-modes``) counts the registers with a clock and the timed
 endpoints in each mode at SS and FF. It fails when a register has no clock, or when
-shift mode leaves untimed a register that functional mode times. On run-8 every
+shift mode leaves untimed a register that functional mode times. On run-9 every
 one of the 13,397 registers has a clock and is timed in both modes at SS and FF.
 
 The enable meets its shift budget with the full 2 ns of input delay. The block's
-sign-off of run-8 reads the following shift-mode figures.
+sign-off of run-9 reads the following shift-mode figures.
 
-.. table:: Shift timing of scan_en, run-8 sign-off
+.. table:: Shift timing of scan_en, run-9 sign-off
 
    ==========================  ======  ==========  ======================================
    Check                       Corner  Slack, ps   Worst path
    ==========================  ======  ==========  ======================================
-   setup to the SE pins        SS      +1,865.5    ``scan_en`` to ``ring_out_data[0]``
-   setup to the scan outputs   SS      +383.9      ``scan_en`` to ``scan_out[7]``
-   hold to the scan outputs    FF      +43.2       ``scan_en`` to ``scan_out[0]``
-   hold, worst endpoint        FF      +0.7        ``u_prior_store.b_data[38]`` to bank 5
+   setup to the SE pins        SS      +1,892.1    ``scan_en`` to ``ring_status_values``
+   setup to the scan outputs   SS      +392.7      ``scan_en`` to ``scan_out[7]``
+   hold to the scan outputs    FF      +42.6       ``scan_en`` to ``scan_out[0]``
+   hold, worst endpoint        FF      +3.5        ``slope_variance[1][15]`` of lane 1
+                                                   to a scan input in ``u_mv_chain``
    ==========================  ======  ==========  ======================================
 
 Open items
@@ -675,39 +681,41 @@ items or in the README's status. The block's own sign-off has none. The three
 ``tool:`` rows are items of the pair's sign-off that the tool cannot judge at a
 level of hardened instances, and each has an own check in its place.
 
-.. table:: Open items of the release (run-8)
+.. table:: Open items of the release (run-9)
 
    =========================  ==================================================  ==========================================
    Item                       Figure                                              Stand-in
    =========================  ==================================================  ==========================================
-   ``flat_timing_pair``       func setup -4.0 ps at SS on 6 endpoints behind      none
-                              ``writeback_tready`` and ``prefetch_tvalid`` of
-                              both instances, while func at FF, shift at SS and
-                              FF, hold and the crossings meet
    ``tdf_pair:slack``         tool: row, the budgets counted from the clock edge  the pair on the timing models (``make
                               at the pair's pins carry each instance's whole      check-pair-views``): func and shift met
-                              insertion delay (output setup -194.5 ps, input      at SS and FF, inputs setup +16.0 ps at
-                              hold -236.9 ps at SS)                               SS, chain hold +142.8 ps at FF
+                              insertion delay (output setup -148.5 ps, input      at SS and FF, inputs setup +31.0 ps at
+                              hold -229.8 ps at SS)                               SS, chain hold +120.3 ps at FF
    ``tdf_pair:parasitics``    tool: row, the 42 abutted chain and ring nets       flat timing of the pair, which checks that
                               taken as unrouted                                   exactly these 42 inputs lack a wire
    ``tdf_pair:ir``            tool: row, each instance's whole current at one     the pair's own drop check (``make
-                              node, VDD 5.96 % and VSS 5.46 % at ``u_west``       check-pair-ir``): VDD 0.81 %, VSS 0.78 %,
-                              against 1.2 %                                       with the block's drop 1.33 % and 1.36 %
-   pair mutants               28 of 30 and 20 of 20 control, and the survivor     none
-                              in ``a_odd`` of the prior-store writer is argued
-                              equivalent, not proved
+                              node, VDD 5.87 % and VSS 5.38 % at ``u_west``       check-pair-ir``): VDD 0.81 %, VSS 0.78 %,
+                              against 1.2 %                                       with the block's drop 1.32 % and 1.35 %
+   pair mutants               27 of 30 and 20 of 20 control. The survivor in      none
+                              ``a_odd`` of the prior-store writer is argued
+                              equivalent, not proved, and the survivor in the
+                              packer's ``committed_entered_popped`` is neither
+                              proved nor argued
    =========================  ==================================================  ==========================================
 
-Of the two surviving pair mutants, bit 2 of lane 0's slot mark in the warp unit is
-proved equivalent by ``make prove-mutants`` (``scripts/prove_warp_mutant.sh``, a SAT
-miter of the warp unit against its mutated copy). The ``a_odd`` mutant is argued
-equivalent only. The bank returns the old word during a write, the next cycle's write
-restores the word, and no read can reach that slot while it loads.
+Of the three surviving pair mutants of run-9, bit 2 of lane 0's slot mark in the
+warp unit is proved equivalent by ``make prove-mutants``
+(``scripts/prove_warp_mutant.sh``, a SAT miter of the warp unit against its mutated
+copy). The ``a_odd`` mutant is argued equivalent only. The bank returns the old word
+during a write, the next cycle's write restores the word, and no read can reach
+that slot while it loads. The inverted bit of ``committed_entered_popped`` in the
+packer of ``u_west``, one of the values that the restructured stream input paths
+form from registers, survived for the first time in run-9 and has been neither
+proved nor argued equivalent.
 
-At the level above, the stream inputs ``writeback_tready`` and ``prefetch_tvalid``
-need the most care, since the block meets their budgets with only about 28 ps to
-spare at SS and the pair's own port buffer and wire take more than that (see Port
-budgets). ``scan_en`` is left free in the timing models, so its arcs to the scan
-outputs and its setup and hold at the clocks are present in every mode. A level
+At the level above, the stream input ``writeback_tready`` needs the most care,
+since the block meets its budget with about 58 ps to spare at SS, and flat timing
+of the pair meets setup behind it by only 11.6 ps (see Port budgets). ``scan_en`` is
+left free in the timing models, so its arcs to the scan outputs and its setup and
+hold at the clocks are present in every mode. A level
 above must hold ``scan_en`` at 0 in functional mode, as the pair does, and time
 these arcs in shift mode.
