@@ -64,6 +64,7 @@
       "+test=outer",
       "+test=upward",
       "+test=vectors",
+      "+test=banks",
       "+test=resets +seed=3",
       "+test=config",
       "+test=ring",

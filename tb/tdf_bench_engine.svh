@@ -578,7 +578,8 @@
                     else
                         chain_late_wait--;
                 end
-                default: open = accepted >= longint'(row - 2) * beats_per_block_row + 1;
+                2: open = accepted >= longint'(row - 2) * beats_per_block_row + 1;
+                default: open = 1;
             endcase
             if (row == chain_hold_row)
                 open = 0;

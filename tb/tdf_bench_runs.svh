@@ -261,6 +261,22 @@
         end
     endtask
 
+    // one-block-row frames, with the words of frame 1 sent while the costs of frame 0 wait, so
+    // that both banks hold a frame-start row when the first beat after the reset enters
+    task automatic run_banks();
+        load_run_case("banks");
+        bring_up(0);
+        start_session('{0, 1}, 1, two_pairs());
+        chain_mode[1] = 3;
+        cost_hold = 0;
+        while (chain_next_row < 2)
+            @(posedge core_clk);
+        core_cycles(8);
+        cost_hold = -1;
+        finish_session("banks");
+        check_status("banks");
+    endtask
+
     task automatic run_resets();
         logic [15:0] value;
         load_run_case("resets");

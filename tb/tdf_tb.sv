@@ -243,7 +243,7 @@ module tdf_tb;
         case (purpose)
             "stalls", "vectors", "resets": load_case("reset", 0);
             "ring": load_case("small", 0);
-            "wide", "defaults": load_case("workload", 0);
+            "wide", "defaults", "banks": load_case("workload", 0);
             "config": begin
                 load_case("reset", 0);
                 load_case("reset_noise", 1);
@@ -276,6 +276,7 @@ module tdf_tb;
             "outer": run_outer();
             "upward": run_upward();
             "vectors": run_vectors();
+            "banks": run_banks();
             "resets": run_resets();
             "config": run_config();
             "ring": run_ring();
