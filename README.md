@@ -36,7 +36,8 @@ between the two commits. The sign-off figures are recorded in `runs/signoff.csv`
 - `tdf_pair`: SIGNOFF OPEN, 24 passed, open: ir, parasitics and slack. These are
   its three `tool:` rows, each with an own check passing in its place. Every own
   check passes, flat timing of the pair included.
-- Release 1.1 is this README's commit (section Release 1.1).
+- Release 1.1 is tag v1.1, commit 3153972 (section Release 1.1). Later commits
+  add a bench run and records only.
 
 Targets
 -------
@@ -70,7 +71,8 @@ Closed
   stream markers leave straight from flops since run-7, and the late stream
   handshakes only select between prepared values since run-9 (specification,
   section RTL freeze).
-- Benches: the block's 11 runs and the pair's 10 pass, and a failing run ends with a
+- Benches: the block's 11 runs of run-9 (12 since the `banks` run) and the pair's
+  10 pass, and a failing run ends with a
   nonzero exit status. Mutants: 29 of 30 and 20 of 20 control at the block; 27 of 30
   and 20 of 20 control at the pair, one survivor proved equivalent
   (`make prove-mutants`).
@@ -102,20 +104,25 @@ Each is a row of `signoff/pending`.
 
 Also open or weak, outside the sign-off's list:
 
-- Mutant survivors without a test in run-9: at the block, `read_bank` of the vector
-  store's reader inverted (the runs never offer both vector banks a frame-start row
-  at one entry); at the pair, bit 1 of `committed_entered_popped` in `u_west` (used
-  only when a tile enters in the cycle of a pop), and `a_odd` in the prior-store
-  writer, argued equivalent (the bank returns the old word during a write, and the
-  next cycle's write restores it while no read can reach that slot) and checked by
-  simulation only.
+- Mutants that survived run-9's sign-off: at the block, `read_bank` of the vector
+  store's reader inverted. It shows only when both vector banks hold a frame-start
+  row at a block row's entry. The bench run `banks`, added after release 1.1, makes
+  that happen with one-block-row frames whose next frame's vectors arrive while
+  the costs wait, and `signoff run signoff/tdf.toml --only bench,mutants` on it gives
+  16 of 16 bench items and 30 of 30 mutants. It was not part of run-9, and its
+  first entry's cycle is set by the prefetch wait, so a shift of one cycle there
+  could hide the mutant again. At the pair, bit 1 of `committed_entered_popped` in
+  `u_west` (used only when a tile enters in the cycle of a pop) has no test, and
+  `a_odd` in the prior-store writer is argued equivalent (the bank returns the old
+  word during a write, and the next cycle's write restores it while no read can
+  reach that slot) and checked by simulation only.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file.
 
 Release 1.1
 -----------
 
-Release 1.1 is the commit that carries this section, and replaces release 1.0
+Release 1.1 is tag v1.1 (commit 3153972), and replaces release 1.0
 (tag v1.0, figures of run-8, where flat timing of the pair missed by 4.0 ps). It
 contains the RTL, the benches, the constraints, the flow and the sign-off
 configuration that built run-9, with the hand-off set that `make handoff` collects
