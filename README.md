@@ -85,9 +85,9 @@ Closed
   reset, SLVT share, mode coverage, insertion and skew, Liberty against flat timing,
   flat timing of the pair, the pair on the views and the pair's own drop.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`): passed on 7293469 in a clean clone (18 passed, 0 failed, about
-  20 minutes). The later commits change the hold stage, documents and run records,
-  none of which CI runs; CI was not run on them.
+- CI (`make ci`): passed on 3153972, the release commit, in a clean clone (18
+  passed, 0 failed, about 25 minutes). The later bench run was checked by
+  `signoff run signoff/tdf.toml --only bench,mutants` only.
 
 Open
 ----
