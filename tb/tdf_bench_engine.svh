@@ -152,6 +152,10 @@
     int results_ready_percent [SIDES];
     int writeback_ready_percent [SIDES];
     bit writeback_pauses = 0;
+    int pause_least = 100;
+    int pause_range = 300;
+    int open_least = 200;
+    int open_range = 400;
     bit writeback_paused [SIDES];
     int writeback_phase [SIDES];
     longint drop_start [QUEUE_SIDES][$];
@@ -318,10 +322,12 @@
         if (writeback_pauses) begin
             if (writeback_phase[side] == 0) begin
                 writeback_paused[side] = !writeback_paused[side];
-                writeback_phase[side] = writeback_paused[side] ? 100 + $urandom % 300 : 200 + $urandom % 400;
+                writeback_phase[side] = writeback_paused[side] ? pause_least + $urandom % pause_range : open_least + $urandom % open_range;
             end
             writeback_phase[side]--;
             ready = !writeback_paused[side];
+            if (ready && writeback_ready_percent[side] < 100)
+                ready = chance(writeback_ready_percent[side]);
         end else if (writeback_ready_percent[side] < 100) begin
             ready = chance(writeback_ready_percent[side]);
         end

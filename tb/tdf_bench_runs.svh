@@ -140,6 +140,32 @@
         end
         check_status("stalls, late prefetch");
 
+        // writeback pauses between random ready phases
+        // Random ready phases let writeback pops meet tile entries at many reserved-record
+        // counts, and each long pause then fills the buffer. Every round starts from a core
+        // reset, so that the count starts again from zero.
+        pattern(0, 100, 20, 0, 0);
+        pattern(1, 100, 30, 0, 0);
+        chain_gap = 0;
+        pause_least = 250;
+        pause_range = 200;
+        open_least = 100;
+        open_range = 200;
+        for (int round = 0; round < 8; round++) begin
+            assert_core_reset(0);
+            release_core_reset(8);
+            wait_chain_ready();
+            writeback_pauses = 1;
+            start_session('{(round + 1) % 3, (round + 2) % 3}, 1, two_pairs());
+            finish_session($sformatf("stalls with writeback pauses and random ready phases, round %0d", round));
+            writeback_pauses = 0;
+            check_status($sformatf("stalls, random ready phases, round %0d", round));
+        end
+        pause_least = 100;
+        pause_range = 300;
+        open_least = 200;
+        open_range = 400;
+
         // everything random
         pattern(0, 60, 70, 20, 20);
         pattern(1, 80, 55, 10, 30);
