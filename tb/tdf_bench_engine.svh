@@ -28,6 +28,7 @@
     int ring_reset_edges = 0;
     int ring_release_edges = 0;
     longint last_progress = 0;
+    longint release_cycle = 0;
     bit trace_core = $test$plusargs("trace_core");
     bit trace_ring = $test$plusargs("trace_ring");
 
@@ -792,6 +793,8 @@
 
         if (core_reset_edges == 0)
             flushed = 0;
+        if (core_release_edges == 1)
+            release_cycle = cycle;
         if (core_reset_edges >= RESET_SETTLE && !flushed) begin
             flush_core();
             flushed = 1;

@@ -141,8 +141,8 @@
         check_status("stalls, late prefetch");
 
         // writeback pauses between random ready phases
-        // Random ready phases let writeback pops meet tile entries at many reserved-record
-        // counts, and each long pause then fills the buffer. Every round starts from a core
+        // random ready phases let writeback pops meet tile entries at many reserved-record
+        // counts, and each long pause then fills the buffer. every round starts from a core
         // reset, so that the count starts again from zero.
         pattern(0, 100, 20, 0, 0);
         pattern(1, 100, 30, 0, 0);
@@ -288,19 +288,29 @@
     endtask
 
     // one-block-row frames, with the words of frame 1 sent while the costs of frame 0 wait, so
-    // that both banks hold a frame-start row when the first beat after the reset enters
+    // that both banks hold a frame-start row when the first beat after the reset enters. the
+    // beat is released a set delay after an even cycle from the reset's release, once the
+    // prefetch wait has passed, and the four delays give its entry both parities twice, because
+    // the reader's choice between two ready banks can depend on that parity.
     task automatic run_banks();
         load_run_case("banks");
         bring_up(0);
-        start_session('{0, 1}, 1, two_pairs());
-        chain_mode[1] = 3;
-        cost_hold = 0;
-        while (chain_next_row < 2)
-            @(posedge core_clk);
-        core_cycles(8);
-        cost_hold = -1;
-        finish_session("banks");
-        check_status("banks");
+        for (int delay = 8; delay < 12; delay++) begin
+            if (delay > 8) begin
+                assert_core_reset(0);
+                release_core_reset(8);
+                wait_chain_ready();
+            end
+            start_session('{0, 1}, 1, two_pairs());
+            chain_mode[1] = 3;
+            cost_hold = 0;
+            while (chain_next_row < 2 || cost_wait_cycle < 0 || cycle < cost_wait_cycle || (cycle - release_cycle) % 2 != 0)
+                @(posedge core_clk);
+            core_cycles(delay);
+            cost_hold = -1;
+            finish_session($sformatf("banks, first beat released %0d cycles after an even cycle", delay));
+            check_status($sformatf("banks, delay %0d", delay));
+        end
     endtask
 
     task automatic run_resets();
