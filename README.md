@@ -106,16 +106,23 @@ Also open or weak, outside the sign-off's list:
 
 - Mutants that survived run-9's sign-off: at the block, `read_bank` of the vector
   store's reader inverted. It shows only when both vector banks hold a frame-start
-  row at a block row's entry. The bench run `banks`, added after release 1.1, makes
-  that happen with one-block-row frames whose next frame's vectors arrive while
-  the costs wait, and `signoff run signoff/tdf.toml --only bench,mutants` on it gives
-  16 of 16 bench items and 30 of 30 mutants. It was not part of run-9, and its
-  first entry's cycle is set by the prefetch wait, so a shift of one cycle there
-  could hide the mutant again. At the pair, bit 1 of `committed_entered_popped` in
-  `u_west` (used only when a tile enters in the cycle of a pop) has no test, and
-  `a_odd` in the prior-store writer is argued equivalent (the bank returns the old
-  word during a write, and the next cycle's write restores it while no read can
-  reach that slot) and checked by simulation only.
+  row at a block row's entry, and then only at one parity of the entry's cycle
+  counted from the core reset, because the inverted register also feeds its own
+  hold path. The bench run `banks`, added after release 1.1, makes that happen with
+  one-block-row frames whose next frame's vectors arrive while the costs wait. It
+  releases the first beat 8, 9, 10 and 11 cycles after an even cycle from the
+  reset, so two of its four entries show the mutant (8 and 10 at present). At the
+  pair, bit 1 of `committed_entered_popped` in `u_west` (used only when a tile
+  enters in the cycle of a pop) is caught by the stalls run since its rounds of
+  writeback pauses between random ready phases were added. `a_odd` in the
+  prior-store writer is argued equivalent (the bank returns the old word during a
+  write, and the next cycle's write restores it while no read can reach that slot)
+  and checked by simulation only. With both changes,
+  `signoff run signoff/tdf.toml --only bench,mutants` gives 16 of 16 bench items,
+  30 of 30 and 20 of 20 control, and the same run of `signoff/tdf_pair.toml` gives
+  14 of 14, 28 of 30 and 20 of 20 control. The two survivors are `a_odd` of
+  `u_east` and the `slots_used` bit of `u_east.u_warp` that `make prove-mutants`
+  covers, which was not rerun with these changes. Neither change was part of run-9.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file.
 
