@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci prove-mutants test-prove-mutants handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -350,6 +350,14 @@ prove-mutants:
 
 test-prove-mutants:
 	bash scripts/prove_warp_mutant.sh 1 build/mutant_proof/lane1; test $$? -eq 1
+
+# a_odd of the prior-store writer stuck at 0, from reset on; stage a writing odd rows
+# alone must be found
+prove-store-mutant:
+	bash scripts/prove_store_mutant.sh a_odd build/mutant_proof/a_odd
+
+test-prove-store-mutant:
+	bash scripts/prove_store_mutant.sh a_odd_inverted build/mutant_proof/a_odd_inverted; test $$? -eq 1
 
 # landing checks, as CI runs them
 ci:

@@ -1,0 +1,144 @@
+#!/bin/bash
+# usage: prove_store_mutant.sh MUTATION WORK_DIR, MUTATION one of a_odd, a_odd_inverted, none
+# exit 0 when the mutation is proved to change no output of tdf_prior_store from reset on,
+# 1 when the solver finds a difference, 2 when the proof cannot run or stays undecided
+set -uo pipefail
+mutation=$1
+work=$2
+depth=${STORE_PROOF_DEPTH:-20}
+induction=${STORE_PROOF_INDUCTION:-2}
+limit=${STORE_PROOF_SECONDS:-1800}
+root=$(pwd)
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+for tool in yosys sby yosys-smtbmc yices-smt2 z3 timeout; do
+  command -v $tool >/dev/null || { echo "cannot run: $tool missing"; exit 2; }
+done
+kit=${FLOW_HOME:-}/platforms/asap7/verilog/fakeram_256x64.v
+[ -s "$kit" ] || { echo "cannot run: bank model $kit missing"; exit 2; }
+
+# bank model
+# The kit's model ORs a write into the old word; the copy overwrites it, as the bench's
+# model does. Its read of an idle bank is unknown, so both copies read zero there, and
+# its branch for unknown pins is dead in a two-state proof.
+python3 - "$kit" "$work/fakeram_256x64.v" <<'PYTHON' || exit 2
+import re, sys
+source, target = sys.argv[1:3]
+text = open(source).read()
+changes = [
+    ("mem[addr_in] <= (wd_in) | (mem[addr_in]);", "mem[addr_in] <= wd_in;"),
+    ("rd_out <= 'x;", "rd_out <= '0;"),
+    ("parameter corrupt_mem_on_X_p = 1;", "parameter corrupt_mem_on_X_p = 0;"),
+]
+for old, new in changes:
+    if text.count(old) != 1:
+        sys.exit(f"cannot run: '{old}' not found once in {source}")
+    text = text.replace(old, new)
+if text.count("rd_out <= mem[addr_in];") != 1:
+    sys.exit(f"cannot run: the read of {source} is not where the proof expects it")
+text, blocks = re.subn(r"\n\s*specify\b.*?\bendspecify", "", text, flags=re.S)
+if blocks != 1:
+    sys.exit(f"cannot run: no single specify block in {source}")
+open(target, "w").write(text)
+PYTHON
+
+# original and mutated copies
+# The solver steps every flop on each clock, so the gated capture registers take the
+# gate's enable (advance or scan_en, as the ICG latches it) as a flop enable instead.
+python3 - "$mutation" rtl/tdf_prior_store.sv "$work" <<'PYTHON' || exit 2
+import sys
+mutation, source, work = sys.argv[1:4]
+text = open(source).read()
+gate = "    always_ff @(posedge gated_clk) begin\n"
+line = "        assign writer_write[bank] = writer_b || (writer_a && !a_odd);\n"
+header = "module tdf_prior_store ("
+if text.count(gate) != 2 or text.count(line) != 1 or text.count(header) != 1:
+    sys.exit("cannot run: the writer or the capture of rtl/tdf_prior_store.sv is not where the mutant expects it")
+text = text.replace(gate, "    always_ff @(posedge clk) if (advance || scan_en) begin\n")
+# a_odd_inverted writes stage a only for odd rows, so an even row never reaches its bank
+mutated = {
+    "a_odd": "        assign writer_write[bank] = writer_b || writer_a;\n",
+    "a_odd_inverted": "        assign writer_write[bank] = writer_b || (writer_a && a_odd);\n",
+    "none": line,
+}
+if mutation not in mutated:
+    sys.exit(f"cannot run: unknown mutation {mutation}")
+open(f"{work}/tdf_prior_store.sv", "w").write(text)
+text = text.replace(line, mutated[mutation]).replace(header, "module tdf_prior_store_mutant (")
+open(f"{work}/tdf_prior_store_mutant.sv", "w").write(text)
+PYTHON
+
+# proof setup
+# The module's own assertions (no read and writer access of a bank in one cycle, reads
+# only of a full slot) are what its reader guarantees, so both copies take them as
+# assumptions. All registers and banks start at zero.
+cat >"$work/store.sby" <<EOF
+[tasks]
+outputs
+strengthened
+
+[options]
+outputs: mode bmc
+outputs: depth $depth
+strengthened: mode prove
+strengthened: depth $induction
+
+[engines]
+outputs: smtbmc yices
+strengthened: smtbmc z3
+
+[script]
+outputs: read_slang --top store_miter -G STRENGTHEN=0 clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
+strengthened: read_slang --top store_miter -G STRENGTHEN=1 clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
+select -assert-count 24 t:\$check a:src=*tdf_prior_store*.sv:* %i
+chformal -assert -assert2assume a:src=*tdf_prior_store*.sv:*
+prep -top store_miter -flatten
+setundef -zero -init -params
+
+[files]
+$root/tests/cases/mutants/clock_gate_pass.sv
+$root/rtl/tdf_sram.sv
+$work/fakeram_256x64.v
+$work/tdf_prior_store.sv
+$work/tdf_prior_store_mutant.sv
+$root/tests/cases/mutants/store_miter.sv
+EOF
+
+run() {
+  local task=$1
+  rm -rf "$work/store_$task"
+  timeout --kill-after=30 "$limit" sby -f "$work/store.sby" "$task" >"$work/$task.log" 2>&1
+  local code=$?
+  verdict=$(awk 'NR == 1 { print $1 }' "$work/store_$task/status" 2>/dev/null)
+  [ $code -eq 124 ] && verdict="TIMEOUT after $limit s"
+  [ -n "$verdict" ] || verdict=NONE
+}
+
+# outputs from reset, bounded
+run outputs
+case $verdict in
+  FAIL)
+    failed=$(grep -o "summary: *failed assertion .* at [^ ]*" "$work/outputs.log")
+    if [ -z "$failed" ] || grep -qv " at store_miter\.sv:" <<<"$failed"; then
+      echo "cannot run: no failed output assertion of the miter in $work/outputs.log"
+      exit 2
+    fi
+    echo "DIFFERS $mutation: an output differs within $depth cycles of reset, trace in $work/store_outputs/engine_0"
+    exit 1 ;;
+  PASS) ;;
+  *)
+    echo "cannot run: $verdict from the bounded check, see $work/outputs.log"
+    exit 2 ;;
+esac
+
+# outputs and invariants, by induction
+run strengthened
+case $verdict in
+  PASS)
+    echo "PROVED $mutation: no output differs, by induction of depth $induction"
+    exit 0 ;;
+  *)
+    echo "undecided: $verdict from the induction, see $work/strengthened.log; the outputs agree for $depth cycles from reset only"
+    exit 2 ;;
+esac
