@@ -696,8 +696,9 @@ level of hardened instances, and each has an own check in its place.
                               node, VDD 5.87 % and VSS 5.38 % at ``u_west``       check-pair-ir``): VDD 0.81 %, VSS 0.78 %,
                               against 1.2 %                                       with the block's drop 1.32 % and 1.35 %
    pair mutants               27 of 30 and 20 of 20 control. The survivor in      none
-                              ``a_odd`` of the prior-store writer is argued
-                              equivalent, not proved, and the survivor in the
+                              ``a_odd`` of the prior-store writer changes the
+                              prior store's ``records`` (``make
+                              prove-store-mutant``), and the survivor in the
                               packer's ``committed_entered_popped`` is neither
                               proved nor argued
    =========================  ==================================================  ==========================================
@@ -705,9 +706,15 @@ level of hardened instances, and each has an own check in its place.
 Of the three surviving pair mutants of run-9, bit 2 of lane 0's slot mark in the
 warp unit is proved equivalent by ``make prove-mutants``
 (``scripts/prove_warp_mutant.sh``, a SAT miter of the warp unit against its mutated
-copy). The ``a_odd`` mutant is argued equivalent only. The bank returns the old word
-during a write, the next cycle's write restores the word, and no read can reach
-that slot while it loads. The inverted bit of ``committed_entered_popped`` in the
+copy). The ``a_odd`` mutant is not equivalent at the prior store's ports. ``make
+prove-store-mutant`` (``scripts/prove_store_mutant.sh``) runs a miter of
+``tdf_prior_store`` against its mutated copy, on the kit's bank model with its write
+made to overwrite as in the bench, and finds ``records`` apart 7 cycles after reset
+with ``scan_en`` low and no read issued. Stage b does restore the word that stage a
+overwrote, but its access also loads the bank's read data with the overwritten word,
+and the capture register takes it at the next ``advance``. At the block such a
+capture belongs to a pipeline stage that holds no valid read; that nothing there
+uses it is neither proved nor checked. The inverted bit of ``committed_entered_popped`` in the
 packer of ``u_west``, one of the values that the restructured stream input paths
 form from registers, survived for the first time in run-9 and has been neither
 proved nor argued equivalent.

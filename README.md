@@ -115,9 +115,10 @@ Also open or weak, outside the sign-off's list:
   pair, bit 1 of `committed_entered_popped` in `u_west` (used only when a tile
   enters in the cycle of a pop) is caught by the stalls run since its rounds of
   writeback pauses between random ready phases were added. `a_odd` in the
-  prior-store writer is argued equivalent (the bank returns the old word during a
-  write, and the next cycle's write restores it while no read can reach that slot)
-  and checked by simulation only. With both changes,
+  prior-store writer is not equivalent at the prior store: `make
+  prove-store-mutant` finds `records` apart 7 cycles after reset with no read
+  issued, since stage b's access loads the bank's read data with the word that the
+  mutant's stage a overwrote (stage b itself writes the word back). With both changes,
   `signoff run signoff/tdf.toml --only bench,mutants` gives 16 of 16 bench items,
   30 of 30 and 20 of 20 control, and the same run of `signoff/tdf_pair.toml` gives
   14 of 14, 28 of 30 and 20 of 20 control. The two survivors are `a_odd` of
