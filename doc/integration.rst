@@ -710,7 +710,8 @@ copy). The ``a_odd`` mutant is not equivalent at the prior store's ports. ``make
 prove-store-mutant`` (``scripts/prove_store_mutant.sh``) runs a miter of
 ``tdf_prior_store`` against its mutated copy, on the kit's bank model with its write
 made to overwrite as in the bench, and finds ``records`` apart 7 cycles after reset
-with ``scan_en`` low and no read issued. Stage b does restore the word that stage a
+with no read issued, in functional mode too (``STORE_PROOF_FUNCTIONAL=1`` holds
+``scan_en`` low and the reset released). Stage b does restore the word that stage a
 overwrote, but its access also loads the bank's read data with the overwritten word,
 and the capture register takes it at the next ``advance``. At the block such a
 capture belongs to a pipeline stage that holds no valid read; that nothing there

@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: prove_store_mutant.sh MUTATION WORK_DIR, MUTATION one of a_odd, a_odd_inverted, none
+# STORE_PROOF_FUNCTIONAL=1 holds scan_en low and rst released after the first cycle
 # exit 0 when the mutation is proved to change no output of tdf_prior_store from reset on,
 # 1 when the solver finds a difference, 2 when the proof cannot run or stays undecided
 set -uo pipefail
@@ -8,6 +9,7 @@ work=$2
 depth=${STORE_PROOF_DEPTH:-20}
 induction=${STORE_PROOF_INDUCTION:-2}
 limit=${STORE_PROOF_SECONDS:-1800}
+functional=${STORE_PROOF_FUNCTIONAL:-0}
 root=$(pwd)
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -89,8 +91,8 @@ outputs: smtbmc yices
 strengthened: smtbmc z3
 
 [script]
-outputs: read_slang --top store_miter -G STRENGTHEN=0 clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
-strengthened: read_slang --top store_miter -G STRENGTHEN=1 clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
+outputs: read_slang --top store_miter -G STRENGTHEN=0 -G FUNCTIONAL=$functional clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
+strengthened: read_slang --top store_miter -G STRENGTHEN=1 -G FUNCTIONAL=$functional clock_gate_pass.sv tdf_sram.sv fakeram_256x64.v tdf_prior_store.sv tdf_prior_store_mutant.sv store_miter.sv
 select -assert-count 24 t:\$check a:src=*tdf_prior_store*.sv:* %i
 chformal -assert -assert2assume a:src=*tdf_prior_store*.sv:*
 prep -top store_miter -flatten

@@ -22,6 +22,8 @@ module store_miter (
 
     // 0 asserts the outputs alone, 1 adds the invariants that make them inductive
     parameter int STRENGTHEN = 0;
+    // 1 holds scan_en low and the reset released after the first cycle, as in functional mode
+    parameter int FUNCTIONAL = 0;
 
     logic         tready [2];
     logic         frame_start [2];
@@ -53,6 +55,8 @@ module store_miter (
     always_comb
         if (!started)
             assume (rst);
+        else if (FUNCTIONAL)
+            assume (!rst && !scan_en);
 
     // every output port
     always_comb begin
