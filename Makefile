@@ -352,12 +352,13 @@ test-prove-mutants:
 	bash scripts/prove_warp_mutant.sh 1 build/mutant_proof/lane1; test $$? -eq 1
 
 # a_odd of the prior-store writer stuck at 0, from reset on; stage a writing odd rows
-# alone must be found
+# alone must be found, and an unchanged copy proved
 prove-store-mutant:
 	bash scripts/prove_store_mutant.sh a_odd build/mutant_proof/a_odd
 
 test-prove-store-mutant:
 	bash scripts/prove_store_mutant.sh a_odd_inverted build/mutant_proof/a_odd_inverted; test $$? -eq 1
+	bash scripts/prove_store_mutant.sh none build/mutant_proof/none
 
 # landing checks, as CI runs them
 ci:

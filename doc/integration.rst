@@ -711,14 +711,17 @@ prove-store-mutant`` (``scripts/prove_store_mutant.sh``) runs a miter of
 ``tdf_prior_store`` against its mutated copy, on the kit's bank model with its write
 made to overwrite as in the bench, and finds ``records`` apart 7 cycles after reset
 with no read issued, in functional mode too (``STORE_PROOF_FUNCTIONAL=1`` holds
-``scan_en`` low and the reset released). Stage b does restore the word that stage a
-overwrote, but its access also loads the bank's read data with the overwritten word,
-and the capture register takes it at the next ``advance``. At the block such a
-capture belongs to a pipeline stage that holds no valid read; that nothing there
-uses it is neither proved nor checked. The inverted bit of ``committed_entered_popped`` in the
-packer of ``u_west``, one of the values that the restructured stream input paths
-form from registers, survived for the first time in run-9 and has been neither
-proved nor argued equivalent.
+``scan_en`` low and the reset released). The script's induction, whose invariants
+are that the copies' registers and banks' read data agree and that each bank agrees
+with its copy except at a word that the mutant alone wrote in the last cycle, proves
+an unchanged copy in about 20 s and fails on ``a_odd`` at the banks' read data.
+Stage b does restore the word that stage a overwrote, but its access also loads the
+bank's read data with the overwritten word, and the capture register takes it at the
+next ``advance``. At the block such a capture belongs to a pipeline stage that holds
+no valid read; that nothing there uses it is neither proved nor checked. The
+inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, one of the
+values that the restructured stream input paths form from registers, survived for
+the first time in run-9 and has been neither proved nor argued equivalent.
 
 At the level above, the stream input ``writeback_tready`` needs the most care,
 since the block meets its budget with about 58 ps to spare at SS, and flat timing

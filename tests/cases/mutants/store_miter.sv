@@ -94,24 +94,15 @@ module store_miter (
                 assert (u_good.read_data[bank] == u_mutant.read_data[bank]);
         end
 
-        // banks alike but for a word that the mutant alone wrote in the last cycle
+        // last word that the mutant alone wrote, where the banks may differ
         for (genvar bank = 0; bank < 6; bank++) begin : g_bank
-            logic         lone_write;
-            logic [7:0]   lone_address;
-            logic [255:0] alike;
+            (* keep *) logic       lone_write;
+            (* keep *) logic [7:0] lone_address;
 
             always_ff @(posedge clk) begin
                 lone_write <= u_mutant.g_bank[bank].chip_enable && u_mutant.g_bank[bank].write_enable
                            && !(u_good.g_bank[bank].chip_enable && u_good.g_bank[bank].write_enable);
                 lone_address <= u_mutant.g_bank[bank].address;
-            end
-
-            always_comb begin
-                for (int address = 0; address < 256; address++)
-                    alike[address] = u_good.g_bank[bank].u_sram.u_macro.mem[address]
-                                         == u_mutant.g_bank[bank].u_sram.u_macro.mem[address]
-                                  || (lone_write && lone_address == 8'(address));
-                assert (&alike);
             end
         end
     end
