@@ -20,7 +20,8 @@ module store_miter (
     input  logic         read_valid
 );
 
-    // 0 asserts the outputs alone, 1 adds the invariants that make them inductive
+    // 0 asserts the outputs alone, 1 adds the invariants of the induction (the banks' own
+    // are on the solver's arrays, in the script's constraint file)
     parameter int STRENGTHEN = 0;
     // 1 holds scan_en low and the reset released after the first cycle, as in functional mode
     parameter int FUNCTIONAL = 0;
