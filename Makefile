@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant check-store-records test-check-store-records check-store-records-a-odd handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -359,6 +359,24 @@ prove-store-mutant:
 test-prove-store-mutant:
 	bash scripts/prove_store_mutant.sh a_odd_inverted build/mutant_proof/a_odd_inverted; test $$? -eq 1
 	bash scripts/prove_store_mutant.sh none build/mutant_proof/none
+
+# every bench run with a checker of the prior store's capture: each record of a valid
+# read comes from a bank read in the cycle before, or has zero weight
+check-store-records:
+	bash scripts/check_store_records.sh build/store_records/rtl
+
+# a store that skips the repeated read of a frozen capture must fail the checker itself
+test-check-store-records:
+	mkdir -p build/store_records
+	python3 tests/cases/store_records/store_copy.py rtl/tdf_prior_store.sv repeat build/store_records/repeat.sv
+	STORE_RUNS='+test=stalls +seed=1' bash scripts/check_store_records.sh build/store_records/repeat build/store_records/repeat.sv; test $$? -eq 1
+	grep -Eq '^test=stalls,seed=1 +[A-Z]+ +[1-9][0-9]* +[0-9]+ +[1-9][0-9]* .* FAIL$$' build/store_records/repeat/store_records.txt
+
+# the same runs with the writer's a_odd stuck at 0
+check-store-records-a-odd:
+	mkdir -p build/store_records
+	python3 tests/cases/store_records/store_copy.py rtl/tdf_prior_store.sv a_odd build/store_records/a_odd.sv
+	bash scripts/check_store_records.sh build/store_records/a_odd build/store_records/a_odd.sv
 
 # landing checks, as CI runs them
 ci:

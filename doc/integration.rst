@@ -718,7 +718,13 @@ an unchanged copy in about 20 s and fails on ``a_odd`` at the banks' read data.
 Stage b does restore the word that stage a overwrote, but its access also loads the
 bank's read data with the overwritten word, and the capture register takes it at the
 next ``advance``. At the block such a capture belongs to a pipeline stage that holds
-no valid read; that nothing there uses it is neither proved nor checked. The
+no valid read. ``make check-store-records`` (``scripts/check_store_records.sh``) runs
+every bench run with a checker above the bench that looks up, at each capture of a
+valid read, the bank of each of the 8 records: in all 12 runs every record comes
+from a bank read in the cycle before, none even at zero weight, and with ``a_odd``
+all 12 runs pass with the same counts. The warp's read slots hold the slot of every
+record's select, so this holds for any input. That nothing uses the captures of
+stages without a valid read is neither proved nor checked. The
 inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, one of the
 values that the restructured stream input paths form from registers, survived for
 the first time in run-9 and has been neither proved nor argued equivalent.

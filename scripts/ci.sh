@@ -41,12 +41,13 @@ step model python3 model/test_model.py
 cases_fresh() {
     rm -rf build/ci/cases
     python3 model/generate_cases.py --output build/ci/cases && \
-        diff -r -x floorplan -x scan -x reset_four_state -x slvt_share -x clock_insertion -x flat_timing_pair -x liberty_vs_flat -x mode_coverage -x pair_ir -x pair_on_views -x handoff -x mutants tests/cases build/ci/cases
+        diff -r -x floorplan -x scan -x reset_four_state -x slvt_share -x clock_insertion -x flat_timing_pair -x liberty_vs_flat -x mode_coverage -x pair_ir -x pair_on_views -x handoff -x mutants -x store_records tests/cases build/ci/cases
 }
 
 step cases cases_fresh
 step units bash tb/unit/run_units.sh
 step mutant_proof make prove-mutants test-prove-mutants
+step store_records make check-store-records test-check-store-records
 step signoff_tdf verdict build/ci/signoff_tdf \
     signoff run signoff/tdf.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/ci/signoff/tdf
 step signoff_pair verdict build/ci/signoff_pair \

@@ -118,7 +118,11 @@ Also open or weak, outside the sign-off's list:
   prior-store writer is not equivalent at the prior store: `make
   prove-store-mutant` finds `records` apart 7 cycles after reset with no read
   issued, since stage b's access loads the bank's read data with the word that the
-  mutant's stage a overwrote (stage b itself writes the word back). With both changes,
+  mutant's stage a overwrote (stage b itself writes the word back). `make
+  check-store-records` finds no capture of a valid read in the 12 bench runs that
+  takes a record from a bank not read the cycle before, and with `a_odd` all 12
+  runs pass, so the word reaches only captures of stages without a valid read.
+  With both changes,
   `signoff run signoff/tdf.toml --only bench,mutants` gives 16 of 16 bench items,
   30 of 30 and 20 of 20 control, and the same run of `signoff/tdf_pair.toml` gives
   14 of 14, 28 of 30 and 20 of 20 control. The two survivors are `a_odd` of
