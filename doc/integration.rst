@@ -10,10 +10,12 @@ Instance 0 receives the chain and the ring from the SoC, and instance 3 returns
 them. ``tdf_pair``, the project's own level of two abutted instances (``u_west`` and
 ``u_east``), is the reference for this abutment. It is not signed off.
 
-Every figure names the run that made it. Run-9 is the last complete run, a
-rebuild of the block and the pair from an empty build folder, and the block's sign-off gave SIGNOFF PASS on it
-(27 checks passed, and 28 in the release run). Figures of earlier runs stand where
-run-9 did not measure them again.
+Every figure names the run that made it. Run-9 rebuilt the block and the pair
+from an empty build folder, and the block's sign-off gave SIGNOFF PASS on it
+(27 checks passed, and 28 in the release run). Run-11 repeated that rebuild from a
+clean clone of a later commit with the same flow inputs, and its stage reports and
+sign-off figures equal run-9's (run record). The hand-off set now comes from
+run-11. Figures of earlier runs stand where neither run measured them again.
 
 Hand-off views
 --------------
@@ -25,39 +27,39 @@ session that writes a Liberty view print the database they read with its md5
 checksum in their logs, and the target stops unless all seven name the final
 database with its present checksum. The table gives the target and script that
 make each view. Every view but the two constraint files comes from the block's
-final database. Every file of the set was made by run-9, and its manifest names
-run-9's final database.
+final database. Every file of the set was made by run-11, and its manifest names
+run-11's final database (md5 ``9559f019cb053526d0ebbf1b0a6569fa``).
 
-.. table:: Hand-off views (run-9)
+.. table:: Hand-off views (run-11)
 
-   ====================  =============================================  ===============================  =====
+   ====================  =============================================  ===============================  ======
    File                  Contents                                       Target, script                   Run
-   ====================  =============================================  ===============================  =====
-   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-9
+   ====================  =============================================  ===============================  ======
+   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-11
                          cells, bank cells empty                        ``def2stream.py`` (Makefile)
-   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-9
+   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-11
                          VSS straps on M7 and an obstruction on M1 to   ``flow/tdf/abstract.tcl``
                          M7
-   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-9
+   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-11
                                                                         ``flow/tdf/views.tcl``
-   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-9
-   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-9
-   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-9
+   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-11
+   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-11
+   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-11
                                                                         ``flow/tdf/views.tcl``,
                                                                         ``flow/tdf/early_view.py``
-   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-9
-   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-9
-   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-9
+   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-11
+   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-11
+   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-11
                                                                         ``flow/tdf/final_swap.tcl``
-   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-9
+   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-11
                          every corner                                   ``flow/tdf/final_swap.tcl``
-   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-9
+   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-11
                          ``constraints/tdf_func.sdc``
-   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-9
+   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-11
                          ``constraints/tdf_shift.sdc``
-   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-9
+   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-11
                                                                         ``scripts/handoff.sh``
-   ====================  =============================================  ===============================  =====
+   ====================  =============================================  ===============================  ======
 
 The kit's bank model (``fakeram_256x64``) has a LEF and no layout, so the six bank
 cells are empty in ``tdf.gds``. The GDS holds the standard cells and every wire and
@@ -681,7 +683,7 @@ items or in the README's status. The block's own sign-off has none. The three
 ``tool:`` rows are items of the pair's sign-off that the tool cannot judge at a
 level of hardened instances, and each has an own check in its place.
 
-.. table:: Open items of the release (run-9)
+.. table:: Open items of the release (run-11)
 
    =========================  ==================================================  ==========================================
    Item                       Figure                                              Stand-in
@@ -695,15 +697,14 @@ level of hardened instances, and each has an own check in its place.
    ``tdf_pair:ir``            tool: row, each instance's whole current at one     the pair's own drop check (``make
                               node, VDD 5.87 % and VSS 5.38 % at ``u_west``       check-pair-ir``): VDD 0.81 %, VSS 0.78 %,
                               against 1.2 %                                       with the block's drop 1.32 % and 1.35 %
-   pair mutants               27 of 30 and 20 of 20 control. The survivor in      none
+   pair mutants               28 of 30 and 20 of 20 control. The survivor in      none
                               ``a_odd`` of the prior-store writer changes the
                               prior store's ``records`` (``make
                               prove-store-mutant``), and the survivor in the
-                              packer's ``committed_entered_popped`` is neither
-                              proved nor argued
+                              warp unit is proved equivalent
    =========================  ==================================================  ==========================================
 
-Of the three surviving pair mutants of run-9, bit 2 of lane 0's slot mark in the
+Of the two surviving pair mutants of run-11, bit 2 of lane 0's slot mark in the
 warp unit is proved equivalent by ``make prove-mutants``
 (``scripts/prove_warp_mutant.sh``, a SAT miter of the warp unit against its mutated
 copy). The ``a_odd`` mutant is not equivalent at the prior store's ports. ``make
@@ -722,12 +723,13 @@ no valid read. ``make check-store-records`` (``scripts/check_store_records.sh``)
 every bench run with a checker above the bench that looks up, at each capture of a
 valid read, the bank of each of the 8 records: in all 12 runs every record comes
 from a bank read in the cycle before, none even at zero weight, and with ``a_odd``
-all 12 runs pass with the same counts. The warp's read slots hold the slot of every
-record's select, so this holds for any input. That nothing uses the captures of
-stages without a valid read is neither proved nor checked. The
-inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, one of the
-values that the restructured stream input paths form from registers, survived for
-the first time in run-9 and has been neither proved nor argued equivalent.
+all 12 runs pass with the same counts. By a reading of the warp unit, every
+record's select names a slot that the same issue reads, which would make this hold
+for any input, but that is not proved. That nothing uses the captures of stages
+without a valid read is neither proved nor checked. The
+inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, which
+survived run-9, is caught by the ``stalls`` run since its rounds of writeback pauses
+were added, on seeds 1 to 30 through the random ready phases.
 
 At the level above, the stream input ``writeback_tready`` needs the most care,
 since the block meets its budget with about 58 ps to spare at SS, and flat timing
