@@ -11,9 +11,10 @@ motion vectors from a six-SRAM window, and a Kalman-style update gives the new
 disparity and a confidence. A plane fit of every 4x4 tile goes back to the frame
 store. `tdf_pair` is the level of two abutted instances.
 
-![routed tdf, run-9: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
+![routed tdf, run-11: M3 to M7, north at the top, banks on the east edge](runs/tdf_routed.png)
 
-The picture shows the final routed `tdf` of run-9, north at the top, with M3 to M7:
+The picture shows the final routed `tdf` of run-11 (`make image-routed` gave the
+same file as at run-9), north at the top, with M3 to M7:
 the M5 to M7 supply straps, the signal wires of the logic column, and the M7 wires
 that cross the bank column on the east edge. `runs/tdf_units.png` shows the placed
 registers by unit.
@@ -22,47 +23,48 @@ Status
 ------
 
 The project's sign-off is the installed `signoff` command; only SIGNOFF PASS is
-signed off. **`tdf` is signed off at run-9; `tdf_pair` is not.** Figures come
-from run-9 (`runs/run-9.rst`), a `make signoff` in a clean clone with an empty
-`build/`, which ended with status 0. Its stages up to the swap stage ran at commit
-0f7ac74, and the hold stage and everything after it at commit 202fbcb, after two
-fixes of the hold stage (run record). No input of the earlier stages differs
-between the two commits. The sign-off figures are recorded in `runs/signoff.csv`.
+signed off. **`tdf` is signed off at run-11; `tdf_pair` is not.** Figures come
+from run-11 (`runs/run-11.rst`), a `make signoff` in a clean clone of commit
+4a38908 with an empty `build/`, on a machine with no earlier build, which ended
+with no failed target. Its flow inputs are those of release 1.1 and run-9. Every
+stage line equals run-9's, and so does every figure that `--record` keeps, which
+left `runs/signoff.csv` unchanged. Only the bench and mutant results differ,
+through the bench runs added after release 1.1.
 
 - `tdf`: SIGNOFF PASS, 27 passed, and `signoff run signoff/tdf.toml --release`
-  SIGNOFF PASS, 28 passed, on the same database. Func setup +16.7 ps at SS, hold
-  +3.5 ps at FF, shift setup and hold met, drc, lvs, equiv, ir, gatesim, mutants,
-  crossings and clocks pass.
+  SIGNOFF PASS, 28 passed (record 17 of 17) on the same database. Func setup +16.7 ps at SS, hold
+  +3.5 ps at FF, shift setup and hold met, drc, lvs, equiv, ir, gatesim, mutants
+  (30 of 30), crossings and clocks pass.
 - `tdf_pair`: SIGNOFF OPEN, 24 passed, open: ir, parasitics and slack. These are
   its three `tool:` rows, each with an own check passing in its place. Every own
   check passes, flat timing of the pair included.
-- Release 1.1 is tag v1.1, commit 3153972 (section Release 1.1). Later commits
-  add a bench run and records only.
+- Release 1.2 (section Release 1.2) has the design and flow of release 1.1 and
+  the stronger bench of run-11.
 
 Targets
 -------
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload`, run-9 sign-off |
+| throughput | 2,000 sites per 1,000 cycles | 2,000 | bench `workload`, run-11 sign-off |
 | result latency | at most 40 cycles | 32 cycles | bench, every run |
-| core clock | 1.0 GHz at SS | func setup +16.7 ps; shift setup +392.7 ps | run-9 sign-off |
-| hold | 8 ps uncertainty | func +3.5 ps at FF; shift +3.5 ps at FF | run-9 sign-off |
-| cells | planned 100,000 | 87,476 synthesized | run-9 |
-| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-9 sign-off |
-| SLVT share | at most 25 % | 2.74 % | run-9 own check |
-| insertion delay | 270 to 350 ps at SS | 272.9 to 316.8 ps, mean 284.1 ps | run-9 own check |
-| skew | 80 ps | 43.9, 40.9, 40.0 ps at SS, TT, FF | run-9 own check |
-| static IR drop, `tdf` | 0.8 % | VDD 0.47 %, VSS 0.52 % (typical corner) | run-9 sign-off |
-| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.32 % and 1.35 % | run-9 own check |
-| DRC, LVS | no class beyond a stock block's | both pass | run-9 sign-off |
-| Liberty against flat timing | 10 ps, every port arc | worst 1.5, 1.2, 1.0 ps at SS, TT, FF | run-9 own check |
-| two abutted instances on the models | setup and hold | met in func and shift at SS and FF (inputs +31.0 ps at SS, chain hold +120.3 ps at FF) | run-9 own check |
-| flat timing of the pair | setup and hold, every mode | met in func and shift at SS and FF (func setup +11.6 ps at SS, hold +3.5 ps at FF) | run-9 own check |
-| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-9 own check |
+| core clock | 1.0 GHz at SS | func setup +16.7 ps; shift setup +392.7 ps | run-11 sign-off |
+| hold | 8 ps uncertainty | func +3.5 ps at FF; shift +3.5 ps at FF | run-11 sign-off |
+| cells | planned 100,000 | 87,476 synthesized | run-11 |
+| outline | 4:1, 54 % start, at most 31,030 um2 | 88.128 x 352.08 um (31,028 um2) | run-11 sign-off |
+| SLVT share | at most 25 % | 2.74 % | run-11 own check |
+| insertion delay | 270 to 350 ps at SS | 272.9 to 316.8 ps, mean 284.1 ps | run-11 own check |
+| skew | 80 ps | 43.9, 40.9, 40.0 ps at SS, TT, FF | run-11 own check |
+| static IR drop, `tdf` | 0.8 % | VDD 0.47 %, VSS 0.52 % (typical corner) | run-11 sign-off |
+| static IR drop, `tdf_pair` grid | 1.2 %, 2 % with the block | VDD 0.81 %, VSS 0.78 %; with the block 1.32 % and 1.35 % | run-11 own check |
+| DRC, LVS | no class beyond a stock block's | both pass | run-11 sign-off |
+| Liberty against flat timing | 10 ps, every port arc | worst 1.5, 1.2, 1.0 ps at SS, TT, FF | run-11 own check |
+| two abutted instances on the models | setup and hold | met in func and shift at SS and FF (inputs +31.0 ps at SS, chain hold +120.3 ps at FF) | run-11 own check |
+| flat timing of the pair | setup and hold, every mode | met in func and shift at SS and FF (func setup +11.6 ps at SS, hold +3.5 ps at FF) | run-11 own check |
+| every register timed in shift | all that func times | 13,397 of 13,397 at SS and FF | run-11 own check |
 | east pins against west pins | same offset and layer | held by the floorplan check | CI |
-| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-9 own check |
-| outputs known after reset | no control output unknown | met on the final netlist | run-9 own check |
+| scan chains | 8, chain 7 on the ring clock | shift passes on every chain | run-11 own check |
+| outputs known after reset | no control output unknown | met on the final netlist | run-11 own check |
 
 Closed
 ------
@@ -71,23 +73,22 @@ Closed
   stream markers leave straight from flops since run-7, and the late stream
   handshakes only select between prepared values since run-9 (specification,
   section RTL freeze).
-- Benches: the block's 11 runs of run-9 (12 since the `banks` run) and the pair's
-  10 pass, and a failing run ends with a
-  nonzero exit status. Mutants: 29 of 30 and 20 of 20 control at the block; 27 of 30
-  and 20 of 20 control at the pair, one survivor proved equivalent
-  (`make prove-mutants`).
+- Benches: the block's 12 runs and the pair's 10 pass (16 and 14 bench items at
+  run-11), and a failing run ends with a nonzero exit status. Mutants at run-11:
+  30 of 30 and 20 of 20 control at the block; 28 of 30 and 20 of 20 control at the
+  pair, one survivor proved equivalent (`make prove-mutants`, rerun on commit 654b9a6).
 - `tdf` to GDS and signed off: synthesis, scan with a balanced scan enable tree,
   floorplan, placement, clock tree, routing, a routed ECO, a last stage of threshold
   swaps and a hold stage, at 0 routing violations. Views: LEF, and a late and an
   early Liberty view at each of SS, TT and FF; `make handoff` collects the hand-off
-  set from the final database (run-9, commit 202fbcb).
+  set from the final database (run-11, commit 4a38908).
 - Own checks on the final block and the pair all pass: scan shift, four-state
   reset, SLVT share, mode coverage, insertion and skew, Liberty against flat timing,
   flat timing of the pair, the pair on the views and the pair's own drop.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`): passed on 3153972, the release commit, in a clean clone (18
-  passed, 0 failed, about 25 minutes). The later bench run was checked by
-  `signoff run signoff/tdf.toml --only bench,mutants` only.
+- CI (`make ci`): passed on 654b9a6, the last commit that changes a check, in a
+  clean clone with an empty HOME and `CI_JOBS=4` (19 passed, 0 failed, 23
+  minutes). It now runs `make check-store-records` and its test as well.
 
 Open
 ----
@@ -100,41 +101,47 @@ Each is a row of `signoff/pending`.
   instance's current drawn at one node). Their own checks: `make check-pair-views`
   (passes in func and shift at SS and FF), flat timing of the pair (passes), and
   `make check-pair-ir` (VDD 0.81 %, VSS 0.78 %, passes). These three rows hold the
-  pair's release bars open; the pair's `--release` run was not repeated at run-9.
+  pair's release bars open: `signoff run signoff/tdf_pair.toml --release` at
+  run-11 gives SIGNOFF FAIL, 25 passed, failed ir, parasitics and slack only.
 
 Also open or weak, outside the sign-off's list:
 
-- Mutants that survived run-9's sign-off: at the block, `read_bank` of the vector
-  store's reader inverted. It shows only when both vector banks hold a frame-start
-  row at a block row's entry, and then only at one parity of the entry's cycle
-  counted from the core reset, because the inverted register also feeds its own
-  hold path. The bench run `banks`, added after release 1.1, makes that happen with
-  one-block-row frames whose next frame's vectors arrive while the costs wait. It
-  releases the first beat 8, 9, 10 and 11 cycles after an even cycle from the
-  reset, so two of its four entries show the mutant (8 and 10 at present). At the
-  pair, bit 1 of `committed_entered_popped` in `u_west` (used only when a tile
-  enters in the cycle of a pop) is caught by the stalls run since its rounds of
-  writeback pauses between random ready phases were added. `a_odd` in the
-  prior-store writer is not equivalent at the prior store: `make
-  prove-store-mutant` finds `records` apart 7 cycles after reset with no read
-  issued, since stage b's access loads the bank's read data with the word that the
-  mutant's stage a overwrote (stage b itself writes the word back). `make
-  check-store-records` finds no capture of a valid read in the 12 bench runs that
-  takes a record from a bank not read the cycle before, and with `a_odd` all 12
-  runs pass, so the word reaches only captures of stages without a valid read.
-  With both changes,
-  `signoff run signoff/tdf.toml --only bench,mutants` gives 16 of 16 bench items,
-  30 of 30 and 20 of 20 control, and the same run of `signoff/tdf_pair.toml` gives
-  14 of 14, 28 of 30 and 20 of 20 control. The two survivors are `a_odd` of
-  `u_east` and the `slots_used` bit of `u_east.u_warp` that `make prove-mutants`
-  covers, which was not rerun with these changes. Neither change was part of run-9.
+- Mutant survivors. At run-11 the block's mutants are 30 of 30 and the pair's 28 of
+  30. Of the pair's two survivors, the `slots_used` bit of `u_east.u_warp` is proved
+  equivalent (`make prove-mutants`). `a_odd` of `u_east`'s prior-store writer
+  stuck at 0 is not equivalent at the prior store: `make prove-store-mutant` finds
+  `records` apart 7 cycles after reset with no read issued, since stage b's access
+  leaves the word that the mutant's stage a overwrote on the bank's read data
+  (stage b itself writes the word back). `make check-store-records` finds no
+  capture of a valid read in the 12 block bench runs that takes a record from a
+  bank not read the cycle before, and with `a_odd` all 12 runs pass, so the word
+  reaches only captures of stages without a valid read. That nothing uses those
+  captures is neither proved nor checked, and no test catches the mutant.
+- Two bench runs catch their mutants by construction or by the random stream
+  only. The `banks` run releases its first beat 8, 9, 10 and 11 cycles after an
+  even cycle from the reset, because the inverted `read_bank` of the vector
+  store's reader shows at one parity of the entry cycle only; it relies on the
+  fixed 2-cycle entry after release, which nothing checks. The `stalls` run
+  catches bit 1 of `committed_entered_popped` in `u_west`'s packer on seeds 1 to
+  30, through the random ready phases, and that bit was not tried in `u_east`.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
-  the run's own rows are appended to that tracked file.
+  the run's own rows are appended to that tracked file. Run-11 set no `RUN` and
+  added no rows; its stage lines are in its run record.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is tag v1.1 (commit 3153972), and replaces release 1.0
+Release 1.2 is tag v1.2, and replaces release 1.1 (tag v1.1, commit 3153972,
+figures of run-9). Its RTL, constraints, flow and sign-off configuration are those
+of release 1.1, and run-11 built them again from a clean clone to the same stage
+figures and the same sign-off figures. It adds the `banks` run at four delays and
+the `stalls` rounds to the block's bench, which bring the block's mutants to 30
+of 30 and the pair's to 28 of 30, and the two checks of the prior store's survivor
+(`make prove-store-mutant`, `make check-store-records`). Figures come from
+run-11, at commit 4a38908, and the later commits change only checks outside the
+sign-off's inputs and documents.
+
+Release 1.1 (tag v1.1, commit 3153972) replaced release 1.0
 (tag v1.0, figures of run-8, where flat timing of the pair missed by 4.0 ps). It
 contains the RTL, the benches, the constraints, the flow and the sign-off
 configuration that built run-9, with the hand-off set that `make handoff` collects
