@@ -138,8 +138,9 @@ figures and the same sign-off figures. It adds the `banks` run at four delays an
 the `stalls` rounds to the block's bench, which bring the block's mutants to 30
 of 30 and the pair's to 28 of 30, and the two checks of the prior store's survivor
 (`make prove-store-mutant`, `make check-store-records`). Figures come from
-run-11, at commit 4a38908, and the later commits change only checks outside the
-sign-off's inputs and documents.
+run-11, at commit 4a38908. The later commits add checks outside the sign-off's
+inputs and change documents and the notes of `signoff/pending`, which only reword
+the open rows.
 
 Release 1.1 (tag v1.1, commit 3153972) replaced release 1.0
 (tag v1.0, figures of run-8, where flat timing of the pair missed by 4.0 ps). It
