@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant check-store-records test-check-store-records check-store-records-a-odd handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant check-store-records test-check-store-records check-store-records-a-odd check-store-scramble test-check-store-scramble handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -377,6 +377,15 @@ check-store-records-a-odd:
 	mkdir -p build/store_records
 	python3 tests/cases/store_records/store_copy.py rtl/tdf_prior_store.sv a_odd build/store_records/a_odd.sv
 	bash scripts/check_store_records.sh build/store_records/a_odd build/store_records/a_odd.sv
+
+# captures made without a valid read filled with random bits, which no bench run may notice
+check-store-scramble:
+	STORE_SCRAMBLE=1 bash scripts/check_store_records.sh build/store_scramble/rtl
+
+# the same filling of captures that do have a valid read must fail the bench
+test-check-store-scramble:
+	STORE_SCRAMBLE=valid STORE_RUNS='+test=workload' bash scripts/check_store_records.sh build/store_scramble/valid; test $$? -eq 1
+	grep -Eq '^test=workload +FAIL +PASS +[0-9]+ +([1-9][0-9]*) +[01] +\1 +\1 +FAIL$$' build/store_scramble/valid/store_scramble.txt
 
 # landing checks, as CI runs them
 ci:
