@@ -725,8 +725,12 @@ valid read, the bank of each of the 8 records: in all 12 runs every record comes
 from a bank read in the cycle before, none even at zero weight, and with ``a_odd``
 all 12 runs pass with the same counts. By a reading of the warp unit, every
 record's select names a slot that the same issue reads, which would make this hold
-for any input, but that is not proved. That nothing uses the captures of stages
-without a valid read is neither proved nor checked. The
+for any input, but that is not proved. ``make check-store-scramble`` overwrites
+every capture of a stage without a valid read with random bits in the same 12 runs
+(1,221 to 68,908 a run), and every run still passes, while the same scrambling of
+the captures of valid reads fails the ``workload`` run. That such captures reach no
+result is therefore checked by simulation on the bench's stimulus, and not
+proved. The
 inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, which
 survived run-9, is caught by the ``stalls`` run since its rounds of writeback pauses
 were added, on seeds 1 to 30 through the random ready phases.

@@ -165,8 +165,13 @@ bank read in the cycle before (1.0 million records in the ``banks`` run, 1.4
 million in ``config``), and with ``a_odd`` all 12 runs pass with the same counts.
 Its own test drops the repeated read of a frozen capture and fails the checker
 (11,033 weighted records from unread banks in ``stalls`` with seed 1). So the
-mutant's word reaches only captures of stages without a valid read. That nothing
-uses such a capture is neither proved nor checked, and the mutant stays a survivor.
+mutant's word reaches only captures of stages without a valid read.
+``make check-store-scramble`` overwrites each of those captures with random bits,
+1,221 (``offset``) to 68,908 (``vectors``) a run, and all 12 runs pass. The bad
+input scrambles the captures of valid reads instead, and the ``workload`` run then
+fails with 66,772 failed result checks. In the bench's stimulus no capture without a
+valid read reaches a result, so the mutant has no path there to an output. This is
+not a proof, and the mutant stays a survivor.
 
 Not run or open
 ---------------
@@ -178,7 +183,7 @@ Not run or open
   not equivalent at the prior store. It ran on the commits that added it, outside
   this clone, and is not part of ``make signoff`` or CI. ``make
   check-store-records`` and its test run in CI, which passed on commit 654b9a6.
-- No test catches the ``a_odd`` mutant, and whether any capture of a stage without
-  a valid read is used has not been proved or checked.
+- No test catches the ``a_odd`` mutant. That a capture of a stage without a valid
+  read reaches no result is checked by simulation only (below), not proved.
 - The pair's ``tool:`` rows stay open, with their own checks passing in their
   place.

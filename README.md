@@ -115,8 +115,12 @@ Also open or weak, outside the sign-off's list:
   (stage b itself writes the word back). `make check-store-records` finds no
   capture of a valid read in the 12 block bench runs that takes a record from a
   bank not read the cycle before, and with `a_odd` all 12 runs pass, so the word
-  reaches only captures of stages without a valid read. That nothing uses those
-  captures is neither proved nor checked, and no test catches the mutant.
+  reaches only captures of stages without a valid read. `make
+  check-store-scramble` overwrites every such capture with random bits (1,221 to
+  68,908 a run) and all 12 runs still pass, while scrambling the captures of valid
+  reads fails the `workload` run (`make test-check-store-scramble`). So in the
+  bench's stimulus no such capture reaches a result. This is simulation only, not
+  a proof, and no test catches the mutant. Neither scramble target is in CI.
 - Two bench runs catch their mutants by construction or by the random stream
   only. The `banks` run releases its first beat 8, 9, 10 and 11 cycles after an
   even cycle from the reset, because the inverted `read_bank` of the vector
