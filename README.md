@@ -86,9 +86,9 @@ Closed
   reset, SLVT share, mode coverage, insertion and skew, Liberty against flat timing,
   flat timing of the pair, the pair on the views and the pair's own drop.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`): passed on 654b9a6, the last commit that changes a check, in a
-  clean clone with an empty HOME and `CI_JOBS=4` (19 passed, 0 failed, 23
-  minutes). It now runs `make check-store-records` and its test as well.
+- CI (`make ci`): passed on 67c2b6d in a clean clone with an empty HOME and
+  `CI_JOBS=4` (19 passed, 0 failed, 22 minutes). It now runs `make
+  check-store-records` and its test as well.
 
 Open
 ----
