@@ -17,7 +17,7 @@ PAIR_RTL_FILES ?= $(call design_files,design.json)
 signature = mkdir -p $(dir $@) && md5sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE eco ci prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant check-store-records test-check-store-records check-store-records-a-odd handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
+.PHONY: FORCE eco ci check-east-mutant test-check-east-mutant prove-mutants test-prove-mutants prove-store-mutant test-prove-store-mutant check-store-records test-check-store-records check-store-records-a-odd handoff test-handoff check-modes test-check-modes check-pair-views test-check-pair-views check-pair-ir test-check-pair-ir early-views check-flat-pair check-liberty test-check-flat-pair test-check-liberty signoff signoff-tdf signoff-pair check-bumps own-checks scan-shift test-scan-shift check-reset check-reset-final check-slvt check-clock-insertion test-check-reset test-check-slvt test-check-clock-insertion synth floorplan global-place place clock global-route route gds views tdf pair check-floorplan test-check-floorplan synth-pair early ci-flow image image-routed clean-tdf
 
 synth: $(TDF)/synth.v
 floorplan: $(TDF)/floorplan.odb
@@ -377,6 +377,17 @@ check-store-records-a-odd:
 	mkdir -p build/store_records
 	python3 tests/cases/store_records/store_copy.py rtl/tdf_prior_store.sv a_odd build/store_records/a_odd.sv
 	bash scripts/check_store_records.sh build/store_records/a_odd build/store_records/a_odd.sv
+
+# bit 1 of committed_entered_popped inverted in u_east's packer, with u_west unchanged,
+# against every pair bench run and stalls seeds 1 to 10; the unchanged pair must pass
+# and the same bit in u_west must be caught
+check-east-mutant:
+	bash scripts/east_mutant.sh build/east_mutant/bit1
+
+# a mask that changes nothing must survive, and an unknown mutation cannot run
+test-check-east-mutant:
+	bash scripts/east_mutant.sh build/east_mutant/none none; test $$? -eq 1
+	bash scripts/east_mutant.sh build/east_mutant/unknown bit9; test $$? -eq 2
 
 # landing checks, as CI runs them
 ci:

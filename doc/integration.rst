@@ -729,7 +729,10 @@ for any input, but that is not proved. That nothing uses the captures of stages
 without a valid read is neither proved nor checked. The
 inverted bit of ``committed_entered_popped`` in the packer of ``u_west``, which
 survived run-9, is caught by the ``stalls`` run since its rounds of writeback pauses
-were added, on seeds 1 to 30 through the random ready phases.
+were added, on seeds 1 to 30 through the random ready phases. The same bit in
+``u_east`` alone is caught on seeds 1 to 10 (``make check-east-mutant``,
+``scripts/east_mutant.sh``), by the packer's ``overflow`` assertion or the bench's
+watchdog, with the unchanged pair passing every run.
 
 At the level above, the stream input ``writeback_tready`` needs the most care,
 since the block meets its budget with about 58 ps to spare at SS, and flat timing

@@ -123,7 +123,11 @@ Also open or weak, outside the sign-off's list:
   store's reader shows at one parity of the entry cycle only; it relies on the
   fixed 2-cycle entry after release, which nothing checks. The `stalls` run
   catches bit 1 of `committed_entered_popped` in `u_west`'s packer on seeds 1 to
-  30, through the random ready phases, and that bit was not tried in `u_east`.
+  30, through the random ready phases. `make check-east-mutant` inverts the same
+  bit in `u_east` alone: every `stalls` seed from 1 to 10 catches it, seven at the
+  packer's `overflow` assertion and three at the bench's watchdog, while the other
+  nine pair runs pass it. Whether the bench's own checks catch the seven without
+  the assertion, which synthesis drops, was not tried.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file. Run-11 set no `RUN` and
   added no rows; its stage lines are in its run record.
