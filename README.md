@@ -126,8 +126,8 @@ Also open or weak, outside the sign-off's list:
   30, through the random ready phases. `make check-east-mutant` inverts the same
   bit in `u_east` alone: every `stalls` seed from 1 to 10 catches it, seven at the
   packer's `overflow` assertion and three at the bench's watchdog, while the other
-  nine pair runs pass it. Whether the bench's own checks catch the seven without
-  the assertion, which synthesis drops, was not tried.
+  nine pair runs pass it. Built with `--no-assert`, the bench's own checks still
+  catch all ten, the seven as wrong writeback words on side 1.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file. Run-11 set no `RUN` and
   added no rows; its stage lines are in its run record.
