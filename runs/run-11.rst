@@ -183,6 +183,9 @@ Not run or open
   not equivalent at the prior store. It ran on the commits that added it, outside
   this clone, and is not part of ``make signoff`` or CI. ``make
   check-store-records`` and its test run in CI, which passed on commit 654b9a6.
+- ``make check-east-mutant`` (bit 1 of ``committed_entered_popped`` inverted in
+  ``u_east`` alone, caught by ``stalls`` seeds 1 to 10) and the scramble check ran
+  outside this clone, on the commits that added them, and are not in CI.
 - No test catches the ``a_odd`` mutant. That a capture of a stage without a valid
   read reaches no result is checked by simulation only (below), not proved.
 - The pair's ``tool:`` rows stay open, with their own checks passing in their
