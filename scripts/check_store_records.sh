@@ -30,21 +30,9 @@ for tool in verilator python3 timeout prlimit; do
   command -v $tool >/dev/null || { echo "cannot run: $tool missing"; exit 2; }
 done
 [ -s "$store" ] || { echo "cannot run: $store missing"; exit 2; }
-kit=${FLOW_HOME:-}/platforms/asap7/verilog/fakeram_256x64.v
-[ -s "$kit" ] || { echo "cannot run: bank model $kit missing"; exit 2; }
 
 # bank model
-# The kit's model ORs a write into the old word; the copy overwrites it, as the sign-off
-# bench's model does.
-python3 - "$kit" "$work/fakeram_256x64.v" <<'PYTHON' || exit 2
-import sys
-source, target = sys.argv[1:3]
-text = open(source).read()
-old, new = "mem[addr_in] <= (wd_in) | (mem[addr_in]);", "mem[addr_in] <= wd_in;"
-if text.count(old) != 1:
-    sys.exit(f"cannot run: '{old}' not found once in {source}")
-open(target, "w").write(text.replace(old, new))
-PYTHON
+python3 scripts/bank_model.py "$work/fakeram_256x64.v" || exit 2
 
 # sources and runs
 mapfile -t sources < <(python3 - designs/tdf.json "$store" <<'PYTHON'
@@ -99,6 +87,17 @@ done
 wait
 echo "runs $((SECONDS - start)) s"
 
+# bench verdict of one run
+bench_verdict() {
+  if grep -Eq 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$1"; then
+    echo FAIL
+  elif [ "$2" = 0 ] && grep -q '^BENCH PASS$' "$1"; then
+    echo PASS
+  else
+    echo NONE
+  fi
+}
+
 # scramble verdicts
 # A run that scrambles nothing proves nothing and is not a pass, nor is a run whose new bits
 # were not found in the capture register and both interpolators at the falling edge. Only the
@@ -114,13 +113,7 @@ if [ -n "$scramble" ]; then
     name=${name// /,}
     log=$work/run.$name.log
     code=$(cat "$work/run.$name.status" 2>/dev/null || echo none)
-    if grep -Eq 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
-      bench=FAIL
-    elif [ "$code" = 0 ] && grep -q '^BENCH PASS$' "$log"; then
-      bench=PASS
-    else
-      bench=NONE
-    fi
+    bench=$(bench_verdict "$log" "$code")
     checker=$(sed -n 's/^STORE RECORDS \(PASS\|FAIL\).*/\1/p' "$log")
     counts=$(sed -n "s/^STORE SCRAMBLE mode $scramble unread_captures \([0-9]*\) scrambled \([0-9]*\) pending \([01]\) changed \([0-9]*\) held \([0-9]*\)\$/\1 \2 \3 \4 \5/p" "$log")
     [ -n "$checker" ] || checker=-
@@ -170,13 +163,7 @@ for plusargs in "${runs[@]}"; do
   name=${name// /,}
   log=$work/run.$name.log
   code=$(cat "$work/run.$name.status" 2>/dev/null || echo none)
-  if grep -Eq 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
-    bench=FAIL
-  elif [ "$code" = 0 ] && grep -q '^BENCH PASS$' "$log"; then
-    bench=PASS
-  else
-    bench=NONE
-  fi
+  bench=$(bench_verdict "$log" "$code")
   counts=$(sed -n 's/^STORE RECORDS captures \([0-9]*\) records \([0-9]*\) unread_weighted \([0-9]*\) unread_zero_weight \([0-9]*\) unread_after_writer \([0-9]*\)$/\1 \2 \3 \4 \5/p' "$log")
   checker=$(sed -n 's/^STORE RECORDS \(PASS\|FAIL\).*/\1/p' "$log")
   if [ -z "$counts" ] || [ -z "$checker" ] || [ $bench = NONE ]; then

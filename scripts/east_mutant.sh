@@ -19,21 +19,9 @@ rm -f "$report"
 for tool in verilator python3 timeout prlimit make md5sum; do
   command -v $tool >/dev/null || { echo "cannot run: $tool missing"; exit 2; }
 done
-kit=${FLOW_HOME:-}/platforms/asap7/verilog/fakeram_256x64.v
-[ -s "$kit" ] || { echo "cannot run: bank model $kit missing"; exit 2; }
 
 # bank model
-# The kit's model ORs a write into the old word; the copy overwrites it, as the sign-off
-# bench's model does.
-python3 - "$kit" "$work/fakeram_256x64.v" <<'PYTHON' || exit 2
-import sys
-source, target = sys.argv[1:3]
-text = open(source).read()
-old, new = "mem[addr_in] <= (wd_in) | (mem[addr_in]);", "mem[addr_in] <= wd_in;"
-if text.count(old) != 1:
-    sys.exit(f"cannot run: '{old}' not found once in {source}")
-open(target, "w").write(text.replace(old, new))
-PYTHON
+python3 scripts/bank_model.py "$work/fakeram_256x64.v" || exit 2
 
 # mutated copies
 # The mutant block is a second module beside tdf, so each pair copy names which instance

@@ -16,33 +16,9 @@ work=$(cd "$work" && pwd)
 for tool in yosys yosys-smtbmc yices-smt2 z3 timeout; do
   command -v $tool >/dev/null || { echo "cannot run: $tool missing"; exit 2; }
 done
-kit=${FLOW_HOME:-}/platforms/asap7/verilog/fakeram_256x64.v
-[ -s "$kit" ] || { echo "cannot run: bank model $kit missing"; exit 2; }
-
 # bank model
-# The kit's model ORs a write into the old word; the copy overwrites it, as the bench's
-# model does. Its read of an idle bank is unknown, so both copies read zero there, and
-# its branch for unknown pins is dead in a two-state proof.
-python3 - "$kit" "$work/fakeram_256x64.v" <<'PYTHON' || exit 2
-import re, sys
-source, target = sys.argv[1:3]
-text = open(source).read()
-changes = [
-    ("mem[addr_in] <= (wd_in) | (mem[addr_in]);", "mem[addr_in] <= wd_in;"),
-    ("rd_out <= 'x;", "rd_out <= '0;"),
-    ("parameter corrupt_mem_on_X_p = 1;", "parameter corrupt_mem_on_X_p = 0;"),
-]
-for old, new in changes:
-    if text.count(old) != 1:
-        sys.exit(f"cannot run: '{old}' not found once in {source}")
-    text = text.replace(old, new)
-if text.count("rd_out <= mem[addr_in];") != 1:
-    sys.exit(f"cannot run: the read of {source} is not where the proof expects it")
-text, blocks = re.subn(r"\n\s*specify\b.*?\bendspecify", "", text, flags=re.S)
-if blocks != 1:
-    sys.exit(f"cannot run: no single specify block in {source}")
-open(target, "w").write(text)
-PYTHON
+# Both copies read zero from an idle bank, where the kit's model gives an unknown.
+python3 scripts/bank_model.py "$work/fakeram_256x64.v" --two-state || exit 2
 
 # original and mutated copies
 # The solver steps every flop on each clock, so the gated capture registers take the
