@@ -86,7 +86,7 @@ Closed
   reset, SLVT share, mode coverage, insertion and skew, Liberty against flat timing,
   flat timing of the pair, the pair on the views and the pair's own drop.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`): passed on 67c2b6d in a clean clone with an empty HOME and
+- CI (`make ci`): passed on 85c4b43 in a clean clone with an empty HOME and
   `CI_JOBS=4` (19 passed, 0 failed, 22 minutes). It now runs `make
   check-store-records` and its test as well.
 
