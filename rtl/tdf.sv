@@ -118,50 +118,85 @@ module tdf #(
         .core_status_values  (status_values)
     );
 
-    // applied configuration, queued because the prefetch writer can run two frames ahead of the cost side
+    // A frame's configuration is fixed at the first of its prefetch frame start and its
+    // chain frame start, and the other stream and the cost side read that copy. The
+    // prefetch writer can run two frames ahead of the cost side, the chain one.
     logic        prefetch_frame_start;
+    logic        chain_frame_start;
     logic        frame_start;
-    logic [1:0]  frames_ahead;
-    logic [95:0] prefetch_config;
-    logic [95:0] staged_config;
+    logic [1:0]  prefetch_ahead;
+    logic [1:0]  chain_ahead;
+    logic [1:0]  fixed_ahead;
+    logic [95:0] fixed_config [1:2];
+    logic        prefetch_fixed;
+    logic        chain_fixed;
+    logic [95:0] prefetch_source;
+    logic [95:0] chain_source;
+    logic        fix_new;
+    logic        fix_first;
+    logic        fix_second;
+    logic        first_load;
+    logic        second_load;
+    logic [31:0] prefetch_config;
     logic [63:0] core_config;
     logic [95:0] next_core_config;
     logic [6:0]  column_low;
     logic [6:0]  column_high;
-    logic        stage_load;
+    logic        first_config_clk;
+    logic        second_config_clk;
     logic        prefetch_config_clk;
-    logic        staged_config_clk;
     logic        core_config_clk;
 
-    // The queue's two outcomes are formed from the register alone, so that the late
-    // frame starts of both streams only select the staged copy's clock enable.
-    (* keep *) logic one_frame_ahead;
-    (* keep *) logic two_frames_ahead;
+    assign fixed_ahead = (prefetch_ahead > chain_ahead) ? prefetch_ahead : chain_ahead;
+    assign prefetch_fixed = (prefetch_ahead < fixed_ahead);
+    assign chain_fixed = (chain_ahead < fixed_ahead);
+    assign prefetch_source = (prefetch_fixed && prefetch_ahead == 2'd1) ? fixed_config[2]
+                             : prefetch_fixed ? fixed_config[1] : pending_config;
+    assign chain_source = (chain_fixed && chain_ahead == 2'd1) ? fixed_config[2]
+                          : chain_fixed ? fixed_config[1] : pending_config;
 
-    assign next_core_config = (frames_ahead == 2'd2) ? staged_config : prefetch_config;
-    assign one_frame_ahead = (frames_ahead == 2'd1);
-    assign two_frames_ahead = (frames_ahead == 2'd2);
-    assign stage_load = prefetch_frame_start && (frame_start ? two_frames_ahead : one_frame_ahead);
+    assign fix_new = (prefetch_frame_start && !prefetch_fixed) || (chain_frame_start && !chain_fixed);
+    assign fix_first = fix_new && (fixed_ahead == 2'd0);
+    assign fix_second = fix_new && (fixed_ahead == 2'd1);
+    assign first_load = fix_first || frame_start;
+    assign second_load = fix_second;
+    assign next_core_config = fixed_config[1];
 
     always_ff @(posedge core_clk) begin
-        if (core_rst)
-            frames_ahead <= 2'd0;
-        else
-            frames_ahead <= frames_ahead + 2'(prefetch_frame_start) - 2'(frame_start);
+        if (core_rst) begin
+            prefetch_ahead <= 2'd0;
+            chain_ahead <= 2'd0;
+        end else begin
+            if (prefetch_frame_start && !frame_start && prefetch_ahead != 2'd2)
+                prefetch_ahead <= prefetch_ahead + 2'd1;
+            else if (frame_start && !prefetch_frame_start && prefetch_ahead != 2'd0)
+                prefetch_ahead <= prefetch_ahead - 2'd1;
+            if (chain_frame_start && !frame_start && chain_ahead != 2'd2)
+                chain_ahead <= chain_ahead + 2'd1;
+            else if (frame_start && !chain_frame_start && chain_ahead != 2'd0)
+                chain_ahead <= chain_ahead - 2'd1;
+        end
     end
+
+    tdf_clock_gate u_first_config_gate (
+        .clk         (core_clk),
+        .enable      (first_load || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (first_config_clk)
+    );
+
+    tdf_clock_gate u_second_config_gate (
+        .clk         (core_clk),
+        .enable      (second_load || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (second_config_clk)
+    );
 
     tdf_clock_gate u_prefetch_config_gate (
         .clk         (core_clk),
         .enable      (prefetch_frame_start || core_rst),
         .test_enable (scan_en),
         .gated_clk   (prefetch_config_clk)
-    );
-
-    tdf_clock_gate u_staged_config_gate (
-        .clk         (core_clk),
-        .enable      (stage_load || core_rst),
-        .test_enable (scan_en),
-        .gated_clk   (staged_config_clk)
     );
 
     tdf_clock_gate u_core_config_gate (
@@ -171,11 +206,15 @@ module tdf #(
         .gated_clk   (core_config_clk)
     );
 
-    always_ff @(posedge prefetch_config_clk)
-        prefetch_config <= pending_config;
+    // a frame start of the cost side moves the second copy down, or the one fixed in that cycle
+    always_ff @(posedge first_config_clk)
+        fixed_config[1] <= (frame_start && !fix_second) ? fixed_config[2] : pending_config;
 
-    always_ff @(posedge staged_config_clk)
-        staged_config <= prefetch_config;
+    always_ff @(posedge second_config_clk)
+        fixed_config[2] <= pending_config;
+
+    always_ff @(posedge prefetch_config_clk)
+        prefetch_config <= {prefetch_source[63:48], prefetch_source[31:16]};
 
     // in-frame block columns of the stripe, kept with the core copy
     logic signed [12:0] offset_blocks;
@@ -206,8 +245,8 @@ module tdf #(
     logic [15:0] noise_meas;
     logic [15:0] noise_proc;
 
-    assign prefetch_stripe_width = prefetch_config[31:16];
-    assign prefetch_frame_height = prefetch_config[63:48];
+    assign prefetch_stripe_width = prefetch_config[15:0];
+    assign prefetch_frame_height = prefetch_config[31:16];
     assign stripe_width = core_config[15:0];
     assign frame_height = core_config[31:16];
     assign noise_meas = core_config[47:32];
@@ -344,9 +383,10 @@ module tdf #(
         .rst                  (core_rst),
         .scan_en              (scan_en),
         .config_loaded        (config_loaded),
-        .stripe_offset        (pending_config[15:0]),
-        .stripe_width         (pending_config[31:16]),
-        .frame_width          (pending_config[47:32]),
+        .stripe_offset        (chain_source[15:0]),
+        .stripe_width         (chain_source[31:16]),
+        .frame_width          (chain_source[47:32]),
+        .frame_opening        (chain_frame_start),
         .mv_in_valid          (mv_in_valid),
         .mv_in_data           (mv_in_data),
         .mv_out_valid         (mv_out_valid),

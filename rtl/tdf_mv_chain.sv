@@ -11,6 +11,7 @@ module tdf_mv_chain (
     input  logic [31:0] mv_in_data,
     output logic        mv_out_valid,
     output logic [31:0] mv_out_data,
+    output logic        frame_opening,
 
     input  logic        upcoming_frame_first,
     input  logic        block_row_enter,
@@ -52,7 +53,7 @@ module tdf_mv_chain (
     assign word_frame_start = mv_out_data[30];
     assign word_row_start = mv_out_data[31] || mv_out_data[30];
 
-    // capture geometry, taken from the configuration at each frame start word
+    // capture geometry, taken from the frame's configuration at its frame start word
     logic               started;
     logic signed [11:0] held_offset_blocks;
     logic [6:0]         held_width_blocks;
@@ -64,10 +65,11 @@ module tdf_mv_chain (
     logic               opening;
 
     assign opening = mv_out_valid && word_row_start && config_loaded && (started || word_frame_start);
+    assign frame_opening = opening && word_frame_start;
 
-    assign offset_blocks = (opening && word_frame_start) ? stripe_offset[15:4] : held_offset_blocks;
-    assign width_blocks = (opening && word_frame_start) ? stripe_width[10:4] : held_width_blocks;
-    assign frame_blocks = (opening && word_frame_start) ? frame_width[15:4] : held_frame_blocks;
+    assign offset_blocks = frame_opening ? stripe_offset[15:4] : held_offset_blocks;
+    assign width_blocks = frame_opening ? stripe_width[10:4] : held_width_blocks;
+    assign frame_blocks = frame_opening ? frame_width[15:4] : held_frame_blocks;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -75,7 +77,7 @@ module tdf_mv_chain (
             held_offset_blocks <= 12'd0;
             held_width_blocks <= 7'd0;
             held_frame_blocks <= 12'd0;
-        end else if (opening && word_frame_start) begin
+        end else if (frame_opening) begin
             started <= 1'b1;
             held_offset_blocks <= offset_blocks;
             held_width_blocks <= width_blocks;

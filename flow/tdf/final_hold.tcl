@@ -66,7 +66,7 @@ foreach slower {L R} {
 
 set swapped $clock_swaps
 for {set round 0} {$round < $hold_fix_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$hold_fix_margin * 1e-12}]]
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_fix_margin]
   if {![llength $paths]} break
 
   # The paths are read out before any other timing query, and every cell is chosen
