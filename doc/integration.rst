@@ -461,8 +461,9 @@ Writeback carries the owned columns only, local tile columns 8 to 487.
 every instance and are written by broadcast, as are ``NOISE_MEAS`` and
 ``NOISE_PROC``. After a ring reset every register holds its default, which already
 suits an 8K frame and instance 0, so after power-up only ``STRIPE_OFFSET`` of
-instances 1 to 3 must be written. A frame takes the configuration that has been
-applied at its prefetch frame start.
+instances 1 to 3 must be written. A frame takes the configuration fixed at its
+first prefetch beat or its first chain word, whichever comes first (interface
+manual, section Configuration ring).
 
 The first frame after power-up goes as follows:
 

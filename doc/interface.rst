@@ -90,10 +90,9 @@ frame the receiver takes a beat in every cycle when nothing holds it. The first
 beat of a frame waits about 7 cycles for the release of the previous frame's
 pairs.
 
-The configuration of a frame is the one applied at its prefetch frame start, so
-the ring writes for the first frame must have completed before the first prefetch
-beat is sent. Chain words are captured only once the configuration has been
-loaded after a core reset.
+A frame runs on the configuration that the core fixes for it, as the section
+Configuration ring gives it. Chain words are captured only once the configuration
+has been loaded after a core reset.
 
 ``costs_tready`` is 0 while the core is in reset, until the configuration has been
 reloaded after a core reset, while the pipeline is frozen by ``results_tready``,
@@ -200,10 +199,21 @@ node puts every byte on ``ring_out`` exactly one ``ring_clk`` cycle after it
 arrives, changed as the specification's operation table says. A packet is a
 header byte and two data bytes, low byte first, and idle cycles may separate them.
 A response carries op 11, hop 0, the register address and the register's value.
-A write to registers 0 to 5 takes effect in the core through a transfer of a few
-``ring_clk`` cycles, and is applied at the next frame start as the specification
-gives it. Several writes in quick succession are merged, and the core applies the
-last value of each register. The status registers are copies, refreshed every few
+A write to registers 0 to 5 reaches the core through a transfer that completes
+at most 10 ``ring_clk`` cycles after the node takes the write's last byte.
+Several writes in quick succession are merged, and the core applies the last
+value of each register.
+
+The core fixes a frame's configuration from the last completed transfer at the
+first of two events. One is the frame's prefetch frame start, the cycle in which
+the first beat of its prior is accepted. The other is its chain frame start, the
+cycle after the first word of its block row 0 (with the frame-start flag) arrives
+on ``mv_in``. The prefetch writer, the vector store and the cost receiver use that
+copy for the whole frame, so block row 0 is captured for the frame's own columns
+even when its words arrive while the previous frame is still entering. The ring
+writes for a frame must therefore be taken by the node at least 10 ``ring_clk``
+cycles before the first of the two events. A transfer that completes later is
+applied to the following frame. The status registers are copies, refreshed every few
 ``ring_clk`` cycles, of counters in the core.
 
 Resets and start-up
@@ -243,8 +253,9 @@ Requests that meet
                                                slot, and a slot stays held until its last
                                                read has been captured while the pipeline
                                                advanced
-   configuration write and frame start         a transfer completed before the prefetch
-                                               frame start is applied to that frame,
+   configuration write and frame start         a transfer completed before the frame's
+                                               prefetch or chain frame start, whichever
+                                               comes first, is applied to that frame,
                                                otherwise to the following frame
    chain word and its use                      late: entry holds; two rows early:
                                                dropped and counted

@@ -379,10 +379,13 @@ refreshed continuously.
 
 Configuration crosses to the core clock as held data with a request and
 acknowledge handshake that restarts cleanly from either side's reset. A write
-starts a transfer. The core keeps the transferred values as pending and applies
-them to the prefetch writer at the first beat of a prefetch frame and to the rest
-of the core at the first cost beat of the same frame. A transfer that completes
-after the prefetch frame start is applied to the following frame.
+starts a transfer of all six registers. The core keeps the transferred values as
+pending. A frame's copy is taken from them at the first of its prefetch frame
+start and its chain frame start, and the core keeps up to two such copies ahead of
+the frame that is entering, because the prefetch writer can run two frames ahead
+of the cost receiver and the chain one. The other of the two events and the first
+cost beat of the frame read the frame's copy. A transfer that completes after the
+first of the two events is applied to the following frame.
 
 Clocks, resets and modes
 ------------------------
