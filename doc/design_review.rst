@@ -48,9 +48,17 @@ specification gives. The last column names the test or run that covers the case.
    R12   medium    Block row 0's vectors are captured while a new     None needed. A frame runs on the configuration     bench run ``offset`` (cases ``offset_a``
                    stripe offset is still on its way to the core.     applied at its prefetch frame start, so block      and ``offset_b``), frames 1 and 2
                                                                       row 0 is captured for that frame's own columns.    against the model
-   R13   high      A core reset in mid-frame, with the cost,          None needed. The costs and the prefetch are        bench run ``resets``, first step, with
-                   prefetch and chain sources running on.             discarded until ``tuser``, chain words until the   stale chain words and a late block
-                                                                      frame-start flag, and the next frames are exact.   row 1
+   R13   high      A core reset in mid-frame, with the cost,          None needed. After the reload the receiver takes   bench run ``resets``, first step, with
+                   prefetch and chain sources running on.             no cost beat until the first frame's first window  stale chain words and a late block row 1
+                                                                      pair and block row 0 vectors are complete, since
+                                                                      it cannot tell that frame's first beat before
+                                                                      taking it. It then discards beats until
+                                                                      ``tuser``, the prefetch writer discards beats
+                                                                      until ``tuser`` and the store discards chain
+                                                                      words until the frame-start flag. That frame's
+                                                                      prior and block row 0 vectors must therefore be
+                                                                      sent without waiting for the discarded beats, and
+                                                                      the next frames are exact.
    R14   medium    Chain words arrive while ``results_tready``        None needed. The words for a bank still in use     bench run ``vectors``, with
                    freezes the pipeline and their bank is in use.     are dropped and counted in the overrun status,     ``results_tready`` held low and the
                                                                       and the row keeps the bank's older vectors.        overrun count checked

@@ -423,7 +423,8 @@ because only the ring reset clears the handshakes of the configuration crossing.
                                                    then reloads the held configuration by a fresh transfer
                                                    before it accepts a cost or prefetch beat
    ``ring_rst_n`` alone  4 ``ring_clk`` cycles     returns the ring registers to their defaults; the core
-                                                   keeps its applied values until a new write arrives
+                                                   keeps its applied and pending values until a new
+                                                   write arrives
    both                  both of the above         every register returns to its default
    ====================  ========================  =========================================================
 
@@ -474,8 +475,8 @@ The first frame after power-up goes as follows:
 #. Send the packets of the table below into ``ring_in`` of instance 0, and wait
    until each has come back from ``ring_out`` of instance 3.
 #. Release ``core_rst_n``. Each core reloads the configuration held on its ring side
-   and then raises ``costs_tready`` and ``prefetch_tready``, which takes about six
-   ``ring_clk`` cycles. The block bench's ``resets`` run applies this order.
+   and then raises ``costs_tready`` and ``prefetch_tready``, which takes at most 10
+   ``ring_clk`` cycles once both resets have ended. The block bench's ``resets`` run applies this order.
 #. Send each instance the prior of the frame on its prefetch stream, 1,080 tile
    rows of 248 beats, with ``prefetch_tuser`` on the first beat and
    ``prefetch_tlast`` on the last beat of each tile row. No prior exists yet, so

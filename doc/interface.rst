@@ -81,14 +81,18 @@ rows, W H / 2 beats a frame. ``costs_tuser`` is 1 on the first beat of a frame a
 ``costs_tlast`` on the last beat of each tile row.
 
 After a core reset, and once the configuration has been reloaded, the receiver
-accepts and discards beats until the first beat with ``costs_tuser``, which starts
-a frame. From then on the position of every beat comes from the receiver's own
+takes no beat until the first frame's first window pair and block row 0 vectors
+are complete, since it cannot tell that frame's first beat before taking it. It
+then accepts and discards beats until the first beat with ``costs_tuser``, which
+starts a frame. That frame's prior and block row 0 vectors must therefore be sent
+without waiting for the discarded beats. From then on the position of every beat comes from the receiver's own
 counters. A beat whose ``tuser`` or ``tlast`` differs from the counters is
 processed at the counters' position and counted in STAT_FRAMING. A frame follows
 the previous one directly, and its first beat must carry ``tuser``. Within a
-frame the receiver takes a beat in every cycle when nothing holds it. The first
-beat of a frame waits about 7 cycles for the release of the previous frame's
-pairs.
+frame the receiver takes a beat in every cycle when nothing holds it. The previous
+frame's pairs are released 5 cycles after its last beat, and the first beat of
+the next frame can enter 3 cycles after that release at the earliest, both later
+by each cycle in which the pipeline does not advance.
 
 A frame runs on the configuration that the core fixes for it, as the section
 Configuration ring gives it. Chain words are captured only once the configuration
@@ -101,8 +105,9 @@ its window pairs, the frame's first beat also for the release of the previous
 frame's pairs, a block row's first beat for its motion vectors, and any beat for
 space in the writeback buffer. A tile row whose first beat, offered after the
 release of the previous frame's pairs, finds its window incomplete counts once in
-STAT_UNDERRUN. The count pauses for two cycles after that release, so a first
-pair that completes within them is not counted.
+STAT_UNDERRUN. The count pauses until 2 cycles after that release, so a first tile
+row that can enter 3 cycles after it is not counted. The first tile row after a
+core reset is not counted.
 
 Result stream
 -------------
@@ -120,11 +125,12 @@ There is exactly one result beat for every cost beat that enters, in the same
 order, overlap columns included. ``results_tuser`` and ``results_tlast`` repeat the
 position of the cost beat: first beat of a frame and last beat of a tile row. The
 result of a cost beat accepted in cycle t is offered in cycle t + 32 when
-``results_tready`` has been 1 in every cycle from t - 1 on. A ``results_tready``
-of 0 in cycle t - 1 can add one cycle, because the freeze follows
-``results_tready`` through a register and a one-beat skid register behind the
-cost receiver takes the beat. While ``results_tready`` is 0 the
-pipeline freezes within one cycle, and a skid buffer of two results holds what is
+``results_tready`` has been 1 in every cycle from t - 1 on. Each cycle from
+t - 1 on in which ``results_tready`` is 0 delays the result by at most one cycle.
+Cycle t - 1 counts because the freeze follows ``results_tready`` through a
+register and a one-beat skid register behind the cost receiver takes the beat.
+While ``results_tready`` is 0 the pipeline freezes within one cycle, and a skid
+buffer of two results holds what is
 already under way. No result is lost or repeated.
 
 Prefetch stream
@@ -151,11 +157,13 @@ Writeback stream
 The writeback stream carries the new record of each owned tile, local tile
 columns 8 to W/4 - 9, two records a beat, (W/4 - 16)/2 beats a tile row, in
 raster order. ``writeback_tuser`` marks the frame's first beat and
-``writeback_tlast`` each tile row's last beat. A record leaves a fixed number of
-cycles after the last beat of its tile when ``writeback_tready`` is 1. Every tile
-reserves one record from its first beat until its record leaves or is dropped,
-and entry stops while 10 records are reserved, which covers every tile between
-the cost receiver and the packer. The buffer holds 4 beats, since at that limit
+``writeback_tlast`` each tile row's last beat. A writeback beat is offered 31
+cycles after the last cost beat of its odd tile is accepted, when the pipeline
+advances in every cycle between and no earlier beat waits. Every tile reserves
+one record from its first beat until its record leaves or is dropped. Entry stops
+while 10 records are reserved, except that the tile whose first beat reserves the
+tenth may take one more beat in the next cycle. Ten records cover every tile
+between the cost receiver and the packer. The buffer holds 4 beats, since at that limit
 one reserving tile is still held at the entry and one record waits for its pair.
 When ``writeback_tready`` stays 0, ``costs_tready`` falls before the buffer
 could overflow, and the results of sites already inside still
@@ -213,8 +221,10 @@ copy for the whole frame, so block row 0 is captured for the frame's own columns
 even when its words arrive while the previous frame is still entering. The ring
 writes for a frame must therefore be taken by the node at least 10 ``ring_clk``
 cycles before the first of the two events. A transfer that completes later is
-applied to the following frame. The status registers are copies, refreshed every few
-``ring_clk`` cycles, of counters in the core.
+applied to the following frame.
+
+The status registers are copies, refreshed every 6 ``ring_clk`` cycles, of
+counters in the core, and lag them by at most 10 ``ring_clk`` cycles.
 
 Resets and start-up
 -------------------
@@ -237,7 +247,7 @@ crossing are cleared by the ring reset alone. A core reset alone leaves them
 running and raises a reload request instead.
 After a core reset ends the core asks the ring side for the held configuration.
 The costs and prefetch streams stay not ready until that transfer has completed,
-which takes about six ``ring_clk`` cycles once the ring side is out of reset. A
+which takes at most 10 ``ring_clk`` cycles once both resets have ended. A
 transfer offered in the first cycle after a reset ends is therefore accepted
 later, never lost.
 
@@ -264,7 +274,8 @@ Requests that meet
    writeback_tready falls in mid-tile          entry stops when needed, results go on
    ring write and ring reset                   the register takes its default; a
                                                transfer under way is abandoned and the
-                                               core keeps its values
+                                               core keeps its applied and pending
+                                               values until a new write arrives
    ring write and core reset                   the core reloads the ring's values after
                                                its reset, including the new write
    ==========================================  ========================================

@@ -420,7 +420,8 @@ domain.
                                                             the core then reloads the held configuration by a
                                                             fresh transfer before it accepts a cost or prefetch beat
    ring alone          4 ring_clk cycles                    returns the ring registers to their defaults; the core
-                                                            keeps its applied values until a new write arrives
+                                                            keeps its applied and pending values until a new
+                                                            write arrives
    both                both of the above                    every register returns to its default
    ==================  ===================================  =======================================================
 
