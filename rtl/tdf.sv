@@ -127,7 +127,8 @@ module tdf #(
     logic [1:0]  prefetch_ahead;
     logic [1:0]  chain_ahead;
     logic [1:0]  fixed_ahead;
-    logic [95:0] fixed_config [1:2];
+    logic [95:0] first_config;
+    logic [95:0] second_config;
     logic        prefetch_fixed;
     logic        chain_fixed;
     logic [95:0] prefetch_source;
@@ -150,17 +151,17 @@ module tdf #(
     assign fixed_ahead = (prefetch_ahead > chain_ahead) ? prefetch_ahead : chain_ahead;
     assign prefetch_fixed = (prefetch_ahead < fixed_ahead);
     assign chain_fixed = (chain_ahead < fixed_ahead);
-    assign prefetch_source = (prefetch_fixed && prefetch_ahead == 2'd1) ? fixed_config[2]
-                             : prefetch_fixed ? fixed_config[1] : pending_config;
-    assign chain_source = (chain_fixed && chain_ahead == 2'd1) ? fixed_config[2]
-                          : chain_fixed ? fixed_config[1] : pending_config;
+    assign prefetch_source = (prefetch_fixed && prefetch_ahead == 2'd1) ? second_config
+                             : prefetch_fixed ? first_config : pending_config;
+    assign chain_source = (chain_fixed && chain_ahead == 2'd1) ? second_config
+                          : chain_fixed ? first_config : pending_config;
 
     assign fix_new = (prefetch_frame_start && !prefetch_fixed) || (chain_frame_start && !chain_fixed);
     assign fix_first = fix_new && (fixed_ahead == 2'd0);
     assign fix_second = fix_new && (fixed_ahead == 2'd1);
     assign first_load = fix_first || frame_start;
     assign second_load = fix_second;
-    assign next_core_config = fixed_config[1];
+    assign next_core_config = first_config;
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
@@ -208,10 +209,10 @@ module tdf #(
 
     // a frame start of the cost side moves the second copy down, or the one fixed in that cycle
     always_ff @(posedge first_config_clk)
-        fixed_config[1] <= (frame_start && !fix_second) ? fixed_config[2] : pending_config;
+        first_config <= (frame_start && !fix_second) ? second_config : pending_config;
 
     always_ff @(posedge second_config_clk)
-        fixed_config[2] <= pending_config;
+        second_config <= pending_config;
 
     always_ff @(posedge prefetch_config_clk)
         prefetch_config <= {prefetch_source[63:48], prefetch_source[31:16]};
