@@ -167,6 +167,8 @@ class Case:
     writeback: list = field(default_factory=list)
     chain_row_words: int = 0
     clamped: int = 0
+    frame_configs: list = field(default_factory=list)
+    frame_row_words: list = field(default_factory=list)
 
 
 def run_group(seed, names, configs, frames, motion, chained, shared_inputs=False):
@@ -256,6 +258,61 @@ def run_group(seed, names, configs, frames, motion, chained, shared_inputs=False
     return cases
 
 
+def run_frames(seed, name, configs, motion):
+    """One instance whose frame f runs on configs[f]. Each block row carries every block
+    column of its frame, so rows differ in length where the frame width changes."""
+    rng = random.Random(seed)
+    width = configs[0].stripe_width
+    height = configs[0].frame_height
+    if any(config.stripe_width != width or config.frame_height != height for config in configs):
+        raise ValueError(f"{name}: the bench needs one stripe width and frame height in every frame")
+    first_column = min(config.stripe_offset for config in configs)
+    last_column = max(config.stripe_offset + width for config in configs)
+
+    span = last_column - first_column
+    disparity_field = Field(rng, len(configs), first_column, span, height, -60, 44, 6)
+    brightness_field = Field(rng, len(configs), first_column, span, height, 4, 60, 4, 64, 16)
+
+    case = Case(name, configs[0], frame_configs=list(configs))
+    for config in configs:
+        blocks = config.frame_width // 16
+        for block_row in range(height // 16):
+            for column in range(blocks):
+                vertical, horizontal = block_vector(rng, motion, len(case.chain), column, 0, blocks - 1)
+                case.chain.append(model.chain_word(column, vertical, horizontal,
+                                                   frame_start=block_row == 0 and column == 0,
+                                                   row_start=column == 0))
+        case.frame_row_words.append(blocks)
+    vector_rows, case.clamped = model.capture_vectors(configs[0], case.chain, configs)
+
+    block_rows = height // 16
+    for frame, config in enumerate(configs):
+        origin = config.stripe_offset // 4
+        prior = [[synthetic_record(rng, disparity_field, frame, origin + tile_column, tile_row)
+                  for tile_column in range(width // 4)] for tile_row in range(height // 4)]
+        beats = []
+        for (user, last), beat in zip(model.cost_flags(config), range(width * height // 2)):
+            tile, step = divmod(beat, 8)
+            tile_row, tile_column = divmod(tile, width // 4)
+            data = 0
+            for lane in range(model.LANES):
+                column, row = model.site_of_beat(tile_column, step, lane, tile_row)
+                column += config.stripe_offset
+                lane_costs = site_costs(rng, disparity_field.value(frame, column, row),
+                                        brightness_field.value(frame, column, row))
+                data |= lane_costs << (model.LANE_BITS * lane)
+            beats.append((data, user, last))
+
+        rows = vector_rows[frame * block_rows:(frame + 1) * block_rows]
+        results, writebacks = model.process_frame(config, [beat[0] for beat in beats], rows, prior)
+        case.costs += beats
+        case.prefetch += model.prefetch_beats(prior)
+        case.results += results
+        case.writeback += writebacks
+
+    return case
+
+
 def stream_line(beat, bits):
     data, user, last = beat
     return hex_field((int(last) << (bits + 1)) | (int(user) << bits) | data, bits + 4)
@@ -269,6 +326,14 @@ def write_case(directory, case, frames):
             config.stripe_width * config.frame_height // 2, len(case.writeback) // frames,
             case.chain_row_words, config.frame_height // 16]
     write_lines(folder / "meta.hex", [hex_field(value, 32) for value in meta])
+    if case.frame_configs:
+        lines = []
+        for frame_config, row_words in zip(case.frame_configs, case.frame_row_words):
+            packed = row_words << 96
+            for address, value in enumerate(frame_config.register_values()):
+                packed |= value << (16 * address)
+            lines.append(hex_field(packed, 116))
+        write_lines(folder / "frames.hex", lines, "one frame a line: words a block row, registers 5 to 0")
     write_lines(folder / "costs.hex", [stream_line(beat, 272) for beat in case.costs])
     write_lines(folder / "prefetch.hex", [stream_line(beat, 64) for beat in case.prefetch])
     write_lines(folder / "chain.hex", [hex_field(word, 32) for word in case.chain])
@@ -346,6 +411,21 @@ def frame_cases(chosen=None):
         yield 3, run_group(209, ["offset_a", "offset_b"], [config(3808, 96, 7680, 32, 0x0400, 0x0010),
                                                            config(3840, 96, 7680, 32, 0x0400, 0x0010)],
                            3, steady, False, shared_inputs=True)
+
+    # one stripe whose geometry changes from frame to frame, noise registers at their defaults.
+    # block rows then differ in length, so meta.hex gives a row length of 0 and frames.hex the
+    # registers and row length of each frame.
+    sequences = [
+        (210, "config_chain_first", [config(160, 96, 320, 16, 0x0400, 0x0010)] * 2
+         + [config(-32, 96, 32, 16, 0x0400, 0x0010)]),
+        (211, "config_prefetch_first", [config(6960, 256, 7184, 16, 0x0400, 0x0010)] * 2
+         + [config(6912, 256, 7184, 16, 0x0400, 0x0010)]),
+        (212, "config_power_up", [config(160, 96, 512, 16, 0x0400, 0x0010),
+                                  config(-32, 96, 512, 16, 0x0400, 0x0010)]),
+    ]
+    for seed, name, configs in sequences:
+        if wanted([name]):
+            yield len(configs), [run_frames(seed, name, configs, steady)]
 
 
 # unit vectors

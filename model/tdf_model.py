@@ -345,9 +345,15 @@ class VectorStore:
             self.open_bank = None
 
 
-def capture_vectors(config, words):
+def capture_vectors(config, words, frame_configs=()):
+    """frame_configs, when given, holds each frame's configuration in turn, which the
+    store takes at the frame's frame-start word in place of config."""
     store = VectorStore()
+    frame = 0
     for word in words:
+        if frame_configs and split_chain_word(word)[3]:
+            config = frame_configs[frame]
+            frame += 1
         store.receive(config, word)
     store.close()
     return store.rows, store.clamped

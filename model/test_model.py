@@ -228,10 +228,30 @@ def check_case(name):
     width, height = config.stripe_width, config.frame_height
     assert meta[12] == width * height // 2 and len(costs) == frames * meta[12]
     assert len(writeback) == frames * meta[13]
-    assert len(chain) == frames * meta[15] * meta[14] and meta[15] == height // 16
+    assert meta[15] == height // 16
+
+    # a zero row length in meta.hex gives each frame its own registers and row length
+    frame_configs = [config] * frames
+    row_words = [meta[14]] * frames
+    if meta[14] == 0:
+        lines = read_hex(folder / "frames.hex")
+        assert len(lines) == frames
+        frame_configs = [Config(to_signed(line, 16), *[(line >> (16 * address)) & 0xFFFF
+                                                       for address in range(1, 6)]) for line in lines]
+        row_words = [line >> 96 for line in lines]
+        assert frame_configs[0] == config
+        assert all(other.stripe_width == width and other.frame_height == height for other in frame_configs)
+    assert len(chain) == meta[15] * sum(row_words)
+    first = 0
+    for frame, words in enumerate(row_words):
+        for block_row in range(meta[15]):
+            flags = [bool(word >> 31) for word in chain[first:first + words]]
+            assert flags == [True] + [False] * (words - 1), (name, frame, block_row)
+            assert bool((chain[first] >> 30) & 1) == (block_row == 0), (name, frame, block_row)
+            first += words
 
     flags = cost_flags(config)
-    rows, _ = capture_vectors(config, chain)
+    rows, _ = capture_vectors(config, chain, frame_configs if meta[14] == 0 else ())
     prefetch_frame = width * height // 32
     expected_results = []
     expected_writeback = []
@@ -244,7 +264,8 @@ def check_case(name):
         prior = [records[row * width // 4:(row + 1) * width // 4] for row in range(height // 4)]
         assert prefetch_beats(prior) == prefetch[frame * prefetch_frame:(frame + 1) * prefetch_frame]
         frame_results, frame_writeback = process_frame(
-            config, [data for data, _, _ in beats], rows[frame * meta[15]:(frame + 1) * meta[15]], prior)
+            frame_configs[frame], [data for data, _, _ in beats],
+            rows[frame * meta[15]:(frame + 1) * meta[15]], prior)
         expected_results += frame_results
         expected_writeback += frame_writeback
     assert results == expected_results, name
@@ -258,6 +279,23 @@ def test_case_files_small():
 
 def test_case_files_workload():
     check_case("workload")
+
+
+def test_case_files_frame_configurations():
+    for name in ["config_chain_first", "config_prefetch_first", "config_power_up"]:
+        check_case(name)
+
+
+def test_vector_store_takes_each_frame_geometry():
+    first = Config(160, 96, 320, 16)
+    second = Config(-32, 96, 32, 16)
+    words = [chain_word(column, 0, column, frame_start=column == 0, row_start=column == 0)
+             for column in range(20)]
+    words += [chain_word(column, 0, 100 + column, frame_start=column == 0, row_start=column == 0)
+              for column in range(2)]
+    rows, _ = capture_vectors(first, words, [first, second])
+    assert rows[0][:6] == [(0, column) for column in range(10, 16)]
+    assert rows[1][2:4] == [(0, 100), (0, 101)]
 
 
 def test_reset_cases_differ_only_in_noise():
