@@ -12,6 +12,13 @@
     int writeback_per_frame;
     int writeback_per_row;
 
+    // cases whose frames differ in configuration, each frame with its registers and row length
+    localparam int CASE_FRAMES = 8;
+    bit frames_differ = 0;
+    logic [15:0] frame_registers [CASE_FRAMES][6];
+    int frame_row_words [CASE_FRAMES];
+    int frame_first_word [CASE_FRAMES];
+
     // run state
 
     string test_name;
@@ -109,6 +116,15 @@
     int session_instances [$];
     bit session_active = 0;
     int session_rows = 0;
+
+    // a hang ends only the session, for runs whose next step starts from both resets
+    bit hang_recovery = 0;
+    bit session_hung = 0;
+
+    // cycles of each session frame's chain, prefetch and cost starts, on the first instance
+    longint chain_start_cycle [int];
+    longint prefetch_start_cycle [int];
+    longint cost_start_cycle [int];
 
     segment_t cost_plan [QUEUE_SIDES][$];
     segment_t prefetch_plan [QUEUE_SIDES][$];
@@ -218,12 +234,16 @@
         return count > 65535 ? 65535 : count;
     endfunction
 
-    // own in-frame block columns of a side, from its geometry registers
-    function automatic bit owns_column(int side, int column);
-        int offset = int'($signed(register_value(side, 0, 0))) / 16;
-        int width = int'(register_value(side, 0, 1)) / 16;
-        int frame = int'(register_value(side, 0, 2)) / 16;
-        return column >= 0 && column < frame && column >= offset && column < offset + width;
+    function automatic logic [15:0] frame_register(int side, int frame, int address);
+        return frames_differ ? frame_registers[frame][address] : register_value(side, 0, address);
+    endfunction
+
+    // own in-frame block columns of a side in a frame of the case, from its geometry registers
+    function automatic bit owns_column(int side, int frame, int column);
+        int offset = int'($signed(frame_register(side, frame, 0))) / 16;
+        int width = int'(frame_register(side, frame, 1)) / 16;
+        int blocks = int'(frame_register(side, frame, 2)) / 16;
+        return column >= 0 && column < blocks && column >= offset && column < offset + width;
     endfunction
 
     function automatic string position(int beat);
@@ -364,6 +384,8 @@
             return;
         index = session_accepted[side];
         session_accepted[side]++;
+        if (side == 0 && beat == 0)
+            cost_start_cycle[index / beats_per_frame] = cycle;
         if (!receiver_synced[side]) begin
             if (!costs_tuser[side])
                 fail($sformatf("side %0d: bench error, session beat %0d without tuser before frame sync", side, index));
@@ -487,8 +509,11 @@
         if (prefetch_tvalid[side] && prefetch_tready[side]) begin
             prefetch_moved[side] = 1;
             last_progress = cycle;
-            if (!prefetch_plan[side][0].discard)
+            if (!prefetch_plan[side][0].discard) begin
+                if (side == 0 && prefetch_plan[side][0].next == 0)
+                    prefetch_start_cycle[prefetch_accepted[side] / prefetch_per_frame] = cycle;
                 prefetch_accepted[side]++;
+            end
         end
     endfunction
 
@@ -500,9 +525,18 @@
         return least;
     endfunction
 
+    function automatic int row_frame(int row);
+        return instance_frame[session_instances[row / block_rows]];
+    endfunction
+
+    function automatic int row_words(int row);
+        return frames_differ ? frame_row_words[row_frame(row)] : words_per_row;
+    endfunction
+
     function automatic logic [31:0] chain_word(int row, int word);
-        int frame = instance_frame[session_instances[row / block_rows]];
-        return chain_memory[(frame * block_rows + row % block_rows) * words_per_row + word][31:0];
+        int frame = row_frame(row);
+        int first = frames_differ ? frame_first_word[frame] : frame * block_rows * words_per_row;
+        return chain_memory[first + (row % block_rows) * row_words(row) + word][31:0];
     endfunction
 
     function automatic logic [29:0] row_word(int row, int word);
@@ -514,11 +548,11 @@
         return vertical >= -10 && vertical <= 9;
     endfunction
 
-    function automatic void send_word(logic [31:0] word, bit early);
+    function automatic void send_word(int frame, logic [31:0] word, bit early);
         mv_in_valid = 1;
         mv_in_data = word;
         for (int side = 0; side < SIDES; side++) begin
-            if (!owns_column(side, word[8:0]))
+            if (!owns_column(side, frame, word[8:0]))
                 continue;
             if (early)
                 overrun_expected[side]++;
@@ -544,12 +578,12 @@
     endfunction
 
     function automatic void send_flood_word();
-        for (int tries = 0; tries < words_per_row; tries++) begin
-            logic [31:0] word = chain_word(flood_row, 1 + flood_next % (words_per_row - 1));
+        for (int tries = 0; tries < row_words(flood_row); tries++) begin
+            logic [31:0] word = chain_word(flood_row, 1 + flood_next % (row_words(flood_row) - 1));
             flood_next++;
             if (in_window(word)) begin
                 word[31:30] = 0;
-                send_word(word, 1);
+                send_word(row_frame(flood_row), word, 1);
                 flood_words--;
                 last_progress = cycle;
                 return;
@@ -591,7 +625,7 @@
             if (row == chain_hold_row)
                 open = 0;
             if (open && mode == 2) begin
-                for (int word = 0; word < words_per_row; word++)
+                for (int word = 0; word < row_words(row); word++)
                     if (row_word(row, word) != row_word(row - 2, word))
                         fail($sformatf("bench error: early block row %0d does not repeat the vectors of block row %0d, so its results cannot be judged", row, row - 2));
             end
@@ -602,12 +636,12 @@
                 if (chain_freeze.exists(row))
                     for (int side = 0; side < SIDES; side++) begin
                         drop_start[side].push_back(cycle);
-                        drop_end[side].push_back(cycle + words_per_row + 12);
+                        drop_end[side].push_back(cycle + row_words(row) + 12);
                     end
             end
         end
 
-        if (chain_active_row >= 0 && chain_word_next == words_per_row) begin
+        if (chain_active_row >= 0 && chain_word_next == row_words(chain_active_row)) begin
             if (chain_active_row == flood_row) begin
                 if (flood_words > 0)
                     send_flood_word();
@@ -620,11 +654,13 @@
         if (chain_active_row >= 0 && !chance(chain_gap)) begin
             int row = chain_active_row;
             bit early = chain_mode.exists(row) && chain_mode[row] == 2;
-            send_word(chain_word(row, chain_word_next), early);
+            send_word(row_frame(row), chain_word(row, chain_word_next), early);
+            if (chain_word_next == 0 && row % block_rows == 0)
+                chain_start_cycle[row / block_rows] = cycle + 1;
             chain_word_next++;
             if (trace_core && chain_word_next == 1)
                 $display("cycle %0d: first vector word of block row %0d (session), cost beats accepted %0d", cycle, row, least_accepted());
-            if (chain_word_next == words_per_row && row != flood_row)
+            if (chain_word_next == row_words(row) && row != flood_row)
                 finish_chain_row();
         end
     endfunction
@@ -788,7 +824,10 @@
         end
         if (session_active && cycle - last_progress > 20000) begin
             fail($sformatf("watchdog: no transfer on any stream for 20000 cycles (%s)", progress()));
-            finish_run();
+            if (!hang_recovery)
+                finish_run();
+            session_active = 0;
+            session_hung = 1;
         end
 
         if (core_reset_edges == 0)
@@ -875,6 +914,13 @@
     response_t ring_responses [$];
     longint ring_cycle = 0;
 
+    // core cycle of the ring edge on which a node took the last byte of its latest register write
+    longint write_taken_cycle [NODES];
+
+    function automatic bit register_write(logic [7:0] header);
+        return header[3:0] <= 5 && (header[7:6] == 2'b00 || (header[7:6] == 2'b01 && header[5:4] == 0));
+    endfunction
+
     function automatic logic [15:0] register_default(int address);
         case (address)
             0: return 16'hFFE0;
@@ -905,6 +951,8 @@
         int part;
 
         ring_count[node]++;
+        if (place == 2 && register_write(ring_header[node]))
+            write_taken_cycle[node] = ring_sampled_cycle;
         if (place == 0) begin
             ring_header[node] = item.data;
             operation = item.data[7:6];
@@ -993,10 +1041,12 @@
 
     logic ring_sampled_valid = 0;
     logic [7:0] ring_sampled_data = 0;
+    longint ring_sampled_cycle = 0;
 
     always @(posedge ring_clk) begin
         ring_sampled_valid <= ring_in_valid;
         ring_sampled_data <= ring_in_data;
+        ring_sampled_cycle <= cycle;
     end
 
     // sequencing tasks
@@ -1163,8 +1213,12 @@
         chain_mode.delete();
         chain_row_done.delete();
         chain_freeze.delete();
+        chain_start_cycle.delete();
+        prefetch_start_cycle.delete();
+        cost_start_cycle.delete();
         flood_next = 0;
         last_progress = cycle;
+        session_hung = 0;
         session_active = 1;
     endtask
 
@@ -1172,9 +1226,15 @@
         longint started = cycle;
         while (!session_done()) begin
             @(posedge core_clk);
+            if (session_hung)
+                return;
             if (cycle - started > 400000) begin
                 fail($sformatf("watchdog: %s did not finish (%s)", label, progress()));
-                finish_run();
+                if (!hang_recovery)
+                    finish_run();
+                session_active = 0;
+                session_hung = 1;
+                return;
             end
         end
         session_active = 0;

@@ -791,6 +791,7 @@
     // a new stripe offset written in frame 0 reaches the store before block row 0 of frame 1,
     // while frame 0 still enters with the old one
     task automatic run_offset();
+        int earlier;
         load_run_case("offset");
         bring_up(0);
         start_session('{0, 1, 2}, 1, two_pairs());
@@ -814,4 +815,248 @@
             fail("bench error: every beat of frame 0 had entered before block row 0 of frame 1 was sent");
         finish_session("stripe offset written during frame 0");
         check_status("offset");
+
+        // a step that fails or hangs leaves the next one to start from both resets
+        hang_recovery = 1;
+        earlier = errors;
+        step_chain_first("chain frame start first");
+        close_step("chain frame start first", earlier);
+        earlier = errors;
+        step_prefetch_first("prefetch frame start first");
+        close_step("prefetch frame start first", earlier);
+        earlier = errors;
+        step_power_up("first frame after power-up");
+        close_step("first frame after power-up", earlier);
+        hang_recovery = 0;
+    endtask
+
+    // frames whose configuration changes near their frame starts
+
+    // ring_clk period in core cycles, and the documented bound of a transfer in ring cycles
+    localparam int RING_PERIOD = 10;
+    localparam int TRANSFER_RING_CYCLES = 10;
+
+    task automatic wait_until_cycle(longint target);
+        while (cycle < target)
+            @(posedge core_clk);
+    endtask
+
+    // the ring edge of a write comes after the core edge of its cycle, so the first core edge at
+    // least 10 ring cycles later is in the cycle after
+    function automatic longint deadline(longint taken);
+        return taken + TRANSFER_RING_CYCLES * RING_PERIOD + 1;
+    endfunction
+
+    function automatic string cycle_text(longint value);
+        return value < 0 ? "none" : $sformatf("%0d", value);
+    endfunction
+
+    function automatic longint chain_start(int frame);
+        return chain_start_cycle.exists(frame) ? chain_start_cycle[frame] : -1;
+    endfunction
+
+    function automatic longint prefetch_start(int frame);
+        return prefetch_start_cycle.exists(frame) ? prefetch_start_cycle[frame] : -1;
+    endfunction
+
+    function automatic void show_frames(string label);
+        for (int frame = 0; frame < session_instances.size(); frame++)
+            $display("%s, frame %0d: chain frame start in cycle %s, prefetch frame start in cycle %s, first cost beat in cycle %s",
+                     label, frame, cycle_text(chain_start(frame)), cycle_text(prefetch_start(frame)),
+                     cycle_text(cost_start_cycle.exists(frame) ? cost_start_cycle[frame] : -1));
+    endfunction
+
+    function automatic bit step_stalled(longint started, string label);
+        if (session_hung)
+            return 1;
+        if (cycle - started <= 20000)
+            return 0;
+        fail($sformatf("watchdog: %s, nothing happened for 20000 cycles (%s)", label, progress()));
+        session_active = 0;
+        session_hung = 1;
+        return 1;
+    endfunction
+
+    // the registers of a frame that differ from the node's, in address order
+    task automatic write_frame(string label, int frame, output longint first_taken, output longint last_taken);
+        first_taken = -1;
+        last_taken = -1;
+        for (int side = 0; side < SIDES; side++)
+            for (int address = 0; address <= 5; address++)
+                if (ring_register[side][address] != frame_register(side, frame, address)) begin
+                    ring_write(side, address, frame_register(side, frame, address));
+                    last_taken = write_taken_cycle[side];
+                    if (first_taken < 0)
+                        first_taken = last_taken;
+                    $display("%s: register %0d of node %0d written with %h for frame %0d, last byte taken in cycle %0d",
+                             label, address, side, frame_register(side, frame, address), frame, last_taken);
+                end
+        if (first_taken < 0)
+            fail($sformatf("%s: bench error, frame %0d needs no register write", label, frame));
+    endtask
+
+    // both resets from power-up, with the registers of a frame written while the core is held in reset
+    task automatic both_resets(string label, int written_frame);
+        longint first_taken;
+        longint last_taken;
+        @(posedge ring_clk);
+        #(2.2 * core_period);
+        randomize_core = 0;
+        randomize_ring = 0;
+        ring_rst_n = 0;
+        core_rst_n = 0;
+        reset_asserted = $realtime;
+        #(4 * 10.0 * core_period);
+        ring_rst_n = 1;
+        ring_cycles(5);
+        if (written_frame >= 0) begin
+            write_frame(label, written_frame, first_taken, last_taken);
+            ring_cycles(30);
+        end
+        wait (flushed);
+        #(0.41 * core_period);
+        core_rst_n = 1;
+        wait_chain_ready();
+        session_instances.delete();
+        $display("%s: both resets released, core reset in cycle %0d, prefetch_tready high in cycle %0d", label, release_cycle, cycle);
+    endtask
+
+    function automatic void check_after(string label, string event_name, longint event_cycle, longint taken, bit at_bound = 0);
+        if (event_cycle < deadline(taken))
+            fail($sformatf("%s: bench error, %s in cycle %s, less than 10 ring cycles after the write taken in cycle %0d",
+                           label, event_name, cycle_text(event_cycle), taken));
+        else if (at_bound && event_cycle >= deadline(taken) + RING_PERIOD)
+            fail($sformatf("%s: bench error, %s in cycle %0d, a ring cycle or more past the bound of the write taken in cycle %0d",
+                           label, event_name, event_cycle, taken));
+        else
+            $display("%s: %s in cycle %0d, %0d core cycles after the ring edge that took the last write", label, event_name,
+                     event_cycle, event_cycle - taken);
+    endfunction
+
+    function automatic void check_before(string label, string event_name, longint event_cycle, longint taken);
+        if (event_cycle < 0 || event_cycle >= taken)
+            fail($sformatf("%s: bench error, %s in cycle %s, expected before the first write taken in cycle %0d",
+                           label, event_name, cycle_text(event_cycle), taken));
+    endfunction
+
+    task automatic close_step(string label, int earlier);
+        show_frames(label);
+        if (!session_hung)
+            check_status(label, 0);
+        if (errors == earlier)
+            $display("%s: every result and writeback beat matches the model", label);
+        else
+            $display("BENCH FAIL %s: %0d failures", label, errors - earlier);
+    endtask
+
+    // one-block-row frames: frame 1's block row 0 arrives, then the writes of frame 2, which cross
+    // before frame 1's prefetch frame start. frame 1 keeps the configuration of its chain frame start.
+    task automatic step_chain_first(string label);
+        longint started;
+        longint first_taken;
+        longint taken;
+        load_run_case("config_chain_first");
+        both_resets(label, 0);
+        start_session('{0, 1, 2}, 1, two_pairs());
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = prefetch_per_frame;
+        started = cycle;
+        while (!chain_row_done.exists(block_rows)) begin
+            @(posedge core_clk);
+            if (step_stalled(started, {label, ", block row 0 of frame 1"}))
+                return;
+        end
+
+        write_frame(label, 2, first_taken, taken);
+        wait_until_cycle(deadline(taken) - 1);
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = -1;
+        finish_session(label);
+        if (session_hung)
+            return;
+        check_before(label, "chain frame start of frame 1", chain_start(1), first_taken);
+        check_after(label, "prefetch frame start of frame 1", prefetch_start(1), taken, 1);
+        check_after(label, "chain frame start of frame 2", chain_start(2), taken);
+        check_after(label, "prefetch frame start of frame 2", prefetch_start(2), taken);
+    endtask
+
+    // frame 1's first prefetch beat is accepted, then the writes of frame 2 cross, then frame 1's
+    // block row 0 arrives. frame 1 keeps the configuration of its prefetch frame start.
+    task automatic step_prefetch_first(string label);
+        longint started;
+        longint first_taken;
+        longint taken;
+        load_run_case("config_prefetch_first");
+        both_resets(label, 0);
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = prefetch_per_frame + 1;
+        chain_hold_row = block_rows;
+        cost_hold = 0;
+        start_session('{0, 1, 2}, 1, two_pairs());
+
+        // a block row of the whole frame outlasts the prior, so the costs wait for it
+        started = cycle;
+        while (!chain_row_done.exists(0)) begin
+            @(posedge core_clk);
+            if (step_stalled(started, {label, ", block row 0 of frame 0"}))
+                return;
+        end
+        cost_hold = -1;
+        while (least_accepted() < 1 || !prefetch_start_cycle.exists(1)) begin
+            @(posedge core_clk);
+            if (step_stalled(started, {label, ", first cost beat of frame 0 and first prefetch beat of frame 1"}))
+                return;
+        end
+
+        write_frame(label, 2, first_taken, taken);
+        wait_until_cycle(deadline(taken) - 2);
+        chain_hold_row = -1;
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = -1;
+        finish_session(label);
+        if (session_hung)
+            return;
+        check_before(label, "prefetch frame start of frame 1", prefetch_start(1), first_taken);
+        check_after(label, "chain frame start of frame 1", chain_start(1), taken, 1);
+        check_after(label, "chain frame start of frame 2", chain_start(2), taken);
+        check_after(label, "prefetch frame start of frame 2", prefetch_start(2), taken);
+    endtask
+
+    // the core loads the defaults after power-up. frame 0's block row 0 comes 10 ring cycles after
+    // its writes, and frame 1's writes cross before frame 0's prefetch frame start.
+    task automatic step_power_up(string label);
+        longint started;
+        longint first_taken;
+        longint taken;
+        longint second_first_taken;
+        longint second_taken;
+        load_run_case("config_power_up");
+
+        // costs_tready stays 0 at a frame's first beat until its window pairs are in, so only
+        // prefetch_tready shows the reload of the defaults
+        both_resets(label, -1);
+        write_frame(label, 0, first_taken, taken);
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = 0;
+        wait_until_cycle(deadline(taken) - 2);
+        start_session('{0, 1}, 1, two_pairs());
+        started = cycle;
+        while (!chain_row_done.exists(0)) begin
+            @(posedge core_clk);
+            if (step_stalled(started, {label, ", block row 0 of frame 0"}))
+                return;
+        end
+
+        write_frame(label, 1, second_first_taken, second_taken);
+        wait_until_cycle(deadline(second_taken) - 1);
+        for (int side = 0; side < SIDES; side++)
+            prefetch_stop[side] = -1;
+        finish_session(label);
+        if (session_hung)
+            return;
+        check_after(label, "chain frame start of frame 0", chain_start(0), taken, 1);
+        check_before(label, "chain frame start of frame 0", chain_start(0), second_first_taken);
+        check_after(label, "prefetch frame start of frame 0", prefetch_start(0), second_taken, 1);
+        check_after(label, "chain frame start of frame 1", chain_start(1), second_taken);
+        check_after(label, "prefetch frame start of frame 1", prefetch_start(1), second_taken);
     endtask

@@ -152,9 +152,40 @@ module tdf_tb;
 
     `include "tdf_bench_engine.svh"
 
+    // each frame's registers and chain row length, for a case whose frames differ in geometry
+    task automatic load_frames(string name, string folder, output int chain_words);
+        logic [115:0] lines [CASE_FRAMES + 1];
+        chain_words = 0;
+        for (int item = 0; item <= CASE_FRAMES; item++)
+            lines[item] = '1;
+        $readmemh({folder, "frames.hex"}, lines);
+        if (frames < 1 || frames > CASE_FRAMES || lines[frames - 1][115:112] != 0 || lines[frames][115:112] != 4'hF) begin
+            $display("BENCH FAIL case %s: frames.hex does not hold one line for each of its %0d frames", name, frames);
+            errors++;
+            finish_run();
+        end
+        for (int frame = 0; frame < frames; frame++) begin
+            bit differs = 0;
+            for (int address = 0; address < 6; address++) begin
+                frame_registers[frame][address] = lines[frame][16 * address +: 16];
+                if (frame == 0 && frame_registers[0][address] != meta_a[6 + address][15:0])
+                    differs = 1;
+            end
+            frame_row_words[frame] = int'(lines[frame][111:96]);
+            frame_first_word[frame] = chain_words;
+            chain_words += frame_row_words[frame] * block_rows;
+            if (differs || frame_registers[frame][1] != stripe_width || frame_registers[frame][3] != frame_height) begin
+                $display("BENCH FAIL case %s: frame %0d of frames.hex differs from meta.hex in its geometry", name, frame);
+                errors++;
+                finish_run();
+            end
+        end
+    endtask
+
     task automatic load_case(string name, int slot);
         string folder = {"tests/cases/", name, "/"};
         logic [35:0] meta [16];
+        int chain_words;
         for (int item = 0; item < 16; item++)
             meta[item] = '1;
         $readmemh({folder, "meta.hex"}, meta);
@@ -204,8 +235,12 @@ module tdf_tb;
             beats_per_block_row = 8 * stripe_width;
             prefetch_per_frame = meta[1] / frames;
             writeback_per_row = (tile_columns - 16) / 2;
+            frames_differ = words_per_row == 0;
+            chain_words = words_per_row * block_rows * frames;
+            if (frames_differ)
+                load_frames(name, folder, chain_words);
             if (beats_per_frame != stripe_width * frame_height / 2 || block_rows != frame_height / 16
-                    || meta[0] != beats_per_frame * frames || meta[2] != words_per_row * block_rows * frames
+                    || meta[0] != beats_per_frame * frames || meta[2] != chain_words
                     || writeback_per_frame != writeback_per_row * frame_height / 4) begin
                 $display("BENCH FAIL case %s: meta.hex is not consistent", name);
                 errors++;
