@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan was changed. A second
-reading of the plan added R10 to R15. R12 to R15 are cases that the second reading
+reading of the plan added R10 to R15. R13 to R15 are cases that the second reading
 worked through without a fault of the plan, each with the outcome that the
 specification gives. The last column names the test or run that covers the case.
 
@@ -45,9 +45,13 @@ specification gives. The last column names the test or run that covers the case.
    R11   high      The outer stripes waited for 124 vectors when      Only in-frame block columns are required; the      bench run ``outer``
                    only 122 exist, so entry never resumed.            nearest in-frame vector serves the others; warped
                                                                       positions are clamped to in-frame tiles.
-   R12   medium    Block row 0's vectors are captured while a new     None needed. A frame runs on the configuration     bench run ``offset`` (cases ``offset_a``
-                   stripe offset is still on its way to the core.     applied at its prefetch frame start, so block      and ``offset_b``), frames 1 and 2
-                                                                      row 0 is captured for that frame's own columns.    against the model
+   R12   high      Block row 0's vectors can arrive before the        A frame's configuration is fixed at the first of   bench run ``offset``, cases ``offset_a``
+                   frame's prefetch frame start. Captured with the    its prefetch and chain frame starts. The prefetch  and ``offset_b`` and the steps of cases
+                   values last transferred, which belong to the       writer, the vector store and the cost receiver     ``config_chain_first``,
+                   previous or the next frame, they hung the entry    use that copy, so block row 0 is captured for the  ``config_prefetch_first`` and
+                   or gave a block row the vectors of other columns.  frame's own columns. A frame's ring writes must    ``config_power_up``, every frame against
+                                                                      be taken 10 ring_clk cycles before the first of    the model
+                                                                      the two events.
    R13   high      A core reset in mid-frame, with the cost,          None needed. After the reload the receiver takes   bench run ``resets``, first step, with
                    prefetch and chain sources running on.             no cost beat until the first frame's first window  stale chain words and a late block row 1
                                                                       pair and block row 0 vectors are complete, since
