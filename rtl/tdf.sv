@@ -207,9 +207,12 @@ module tdf #(
         .gated_clk   (core_config_clk)
     );
 
-    // a frame start of the cost side moves the second copy down, or the one fixed in that cycle
+    // The late frame starts of both streams only enable the clock gates. With two copies
+    // fixed, a cost frame start moves the second down, and in every other load the first
+    // takes the pending values: a new fix when none is held, or a cost frame start that
+    // leaves the first copy unused unless a second fix in the same cycle moves down.
     always_ff @(posedge first_config_clk)
-        first_config <= (frame_start && !fix_second) ? second_config : pending_config;
+        first_config <= (fixed_ahead == 2'd2) ? second_config : pending_config;
 
     always_ff @(posedge second_config_clk)
         second_config <= pending_config;
