@@ -133,9 +133,6 @@ module tdf #(
     logic        chain_fixed;
     logic [95:0] prefetch_source;
     logic [95:0] chain_source;
-    logic        fix_new;
-    logic        fix_first;
-    logic        fix_second;
     logic        first_load;
     logic        second_load;
     logic [31:0] prefetch_config;
@@ -156,11 +153,23 @@ module tdf #(
     assign chain_source = (chain_fixed && chain_ahead == 2'd1) ? second_config
                           : chain_fixed ? first_config : pending_config;
 
-    assign fix_new = (prefetch_frame_start && !prefetch_fixed) || (chain_frame_start && !chain_fixed);
-    assign fix_first = fix_new && (fixed_ahead == 2'd0);
-    assign fix_second = fix_new && (fixed_ahead == 2'd1);
-    assign first_load = fix_first || frame_start;
-    assign second_load = fix_second;
+    // Which copy a frame start would fix is formed from the counts alone, so that the
+    // late frame starts only select the copies' clock enables.
+    (* keep *) logic prefetch_fixes_first;
+    (* keep *) logic prefetch_fixes_second;
+    (* keep *) logic chain_fixes_first;
+    (* keep *) logic chain_fixes_second;
+
+    assign prefetch_fixes_first = !prefetch_fixed && (fixed_ahead == 2'd0);
+    assign prefetch_fixes_second = !prefetch_fixed && (fixed_ahead == 2'd1);
+    assign chain_fixes_first = !chain_fixed && (fixed_ahead == 2'd0);
+    assign chain_fixes_second = !chain_fixed && (fixed_ahead == 2'd1);
+
+    assign first_load = (prefetch_frame_start && prefetch_fixes_first)
+                        || (chain_frame_start && chain_fixes_first)
+                        || frame_start;
+    assign second_load = (prefetch_frame_start && prefetch_fixes_second)
+                         || (chain_frame_start && chain_fixes_second);
     assign next_core_config = first_config;
 
     always_ff @(posedge core_clk) begin
@@ -207,10 +216,9 @@ module tdf #(
         .gated_clk   (core_config_clk)
     );
 
-    // The late frame starts of both streams only enable the clock gates. With two copies
-    // fixed, a cost frame start moves the second down, and in every other load the first
-    // takes the pending values: a new fix when none is held, or a cost frame start that
-    // leaves the first copy unused unless a second fix in the same cycle moves down.
+    // With two copies fixed, a cost frame start moves the second down. Every other load
+    // of the first takes the pending values: a new fix when none is held, or a cost frame
+    // start that leaves the first copy unused unless a second fix in the same cycle moves down.
     always_ff @(posedge first_config_clk)
         first_config <= (fixed_ahead == 2'd2) ? second_config : pending_config;
 
