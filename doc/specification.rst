@@ -527,7 +527,7 @@ Changes after the freeze:
   the reserved-record count for a tile's entry and a writeback pop
   (``committed_held``, ``committed_entered``, ``committed_popped``,
   ``committed_entered_popped``, ``space_after``) and the two queue outcomes of the
-  staged configuration's clock enable (``one_frame_ahead``, ``two_frames_ahead``)
+  staged configuration's clock enable (since replaced, below)
   are formed from registers alone and carry the synthesis attribute ``keep``.
   Reason: the flat timing of ``tdf_pair`` in run-8 missed setup at SS by 4.0 ps on
   six endpoints behind ``writeback_tready`` and ``prefetch_tvalid``, and the
@@ -539,3 +539,18 @@ Changes after the freeze:
   ``prefetch_tvalid`` gains 135 ps and the one from ``writeback_tready`` 43 ps.
   Behaviour is unchanged, and the block's testbench passes every run with 30 of 30
   mutants caught. Synthesis then gives 87,482 cells and 11,195 um2 (run-9).
+- A frame's configuration is fixed at the first of its prefetch frame start and
+  its chain frame start, in two copies (``first_config``, ``second_config``) that
+  replace the prefetch and staged copies. The prefetch writer's width and height,
+  the vector store's capture geometry and the cost receiver's columns are all
+  taken from the frame's copy. Which copy a frame start loads is formed from the
+  counts of frames ahead alone (``prefetch_fixes_first``,
+  ``prefetch_fixes_second``, ``chain_fixes_first``, ``chain_fixes_second``, with
+  ``keep``), and the copies' data inputs depend on registers only. Reason: the
+  vector store took its geometry from the last transferred values at each
+  frame-start word, which belong to the previous or the next frame when block row
+  0 arrives before the frame's ring writes or after the next frame's. Entry then
+  hung, or a block row read the vectors of other columns (design review R12). The
+  ``offset`` run's three new steps fail on the earlier RTL and pass on this one,
+  and the block's mutants are 30 of 30. Synthesis then gives 85,355 cells and
+  11,016 um2 (run-12).
