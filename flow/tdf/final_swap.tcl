@@ -25,6 +25,7 @@ source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 unset_dont_use *_ASAP7_75t_SL
+unset_dont_use $hold_buffers
 foreach corner $eco_corners {
   read_spef -corner $corner $in_dir/final.spef
 }
@@ -144,6 +145,14 @@ puts "unloaded buffers removed: $removed"
 # either side, because a repair buffer placed against an untouched chain flop took
 # the access of its SI pin and stopped the detailed router (DRT-1231, run-7).
 repair_design -slew_margin $eco_slew_margin
+
+# setup and hold that swaps cannot mend
+# Run-12's first pass of this stage left writeback_tready to the packer's committed
+# count 26 ps short, on cells that were SLVT already, and the last routing left a
+# scan input 4.4 ps short of hold behind a launching flop that was RVT already.
+# Sizing and buffers mend both, at the ECO's margins, before the block is routed again.
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization 80
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
 set cells [lindex $snapshot 1]
 set locked {}
 set new_cells {}
