@@ -64,6 +64,57 @@ foreach slower {L R} {
   puts [format "clock buffers to %s: %d, mean %.1f ps, %.1f to %.1f ps" $slower [dict size $drivers] $mean $earliest $latest]
 }
 
+# setup on the routed last stage
+# Routing the block again in the last stage moved setup by up to 20 ps, and run-12
+# read -10.4 ps at SS from u_cost_rx.block_column to s0_vector on a path that had
+# met before it. No routing follows this stage, so each L or R cell on a path below
+# the margin takes its SLVT twin, which has the same layout. A cell whose output
+# has less hold slack than the guard keeps its flavour, and flops and clock cells
+# are left as they are.
+set setup_fix_margin 2.0
+set setup_fix_rounds 4
+set hold_guard 10.0
+
+set setup_swaps {}
+for {set round 0} {$round < $setup_fix_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 4 -slack_max $setup_fix_margin]
+  if {![llength $paths]} break
+
+  # the paths are read out before any other timing query, as in the hold rounds below
+  set pins {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_cells -quiet -of_objects $pin] eq ""} continue
+      if {[get_property $pin direction] ne "output"} continue
+      lappend pins $pin
+    }
+  }
+  set candidates {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} continue
+    if {[string match DFF* $base] || [string match SDF* $base] || [string match ICG* $base]} continue
+    if {[get_property $pin slack_min] < $hold_guard} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} continue
+    dict set candidates [$inst getName] [list $inst $master $twin]
+  }
+
+  set count 0
+  dict for {name choice} $candidates {
+    lassign $choice inst master twin
+    $inst swapMaster $twin
+    dict set setup_swaps $name [list $master [$twin getName]]
+    incr count
+  }
+  puts "setup round $round: [llength $paths] paths below $setup_fix_margin ps, $count cells to SLVT, wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {!$count} break
+}
+
 set swapped $clock_swaps
 for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_fix_margin]
@@ -105,8 +156,11 @@ for {set round 0} {$round < $hold_fix_rounds} {incr round} {
   if {!$count} break
 }
 set out [open $report_dir/final_hold_swaps.txt w]
-puts $out "[dict size $clock_swaps] clock buffers of early flops swapped to a slower flavour, [expr {[dict size $swapped] - [dict size $clock_swaps]}] cells to RVT on hold paths below $hold_fix_margin ps"
+puts $out "[dict size $clock_swaps] clock buffers of early flops swapped to a slower flavour, [dict size $setup_swaps] cells to SLVT on setup paths below $setup_fix_margin ps, [expr {[dict size $swapped] - [dict size $clock_swaps]}] cells to RVT on hold paths below $hold_fix_margin ps"
 dict for {name masters} $swapped {
+  puts $out "$name [join $masters { -> }]"
+}
+dict for {name masters} $setup_swaps {
   puts $out "$name [join $masters { -> }]"
 }
 close $out
