@@ -25,7 +25,6 @@ source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 unset_dont_use *_ASAP7_75t_SL
-unset_dont_use $hold_buffers
 foreach corner $eco_corners {
   read_spef -corner $corner $in_dir/final.spef
 }
@@ -151,8 +150,12 @@ repair_design -slew_margin $eco_slew_margin
 # count 26 ps short, on cells that were SLVT already, and the last routing left a
 # scan input 4.4 ps short of hold behind a launching flop that was RVT already.
 # Sizing and buffers mend both, at the ECO's margins, before the block is routed again.
+# The hold buffers are freed for the hold repair alone, since the slew repair had
+# taken HB1xp67 as a wire repeater, which then drove 438 ps of slew at SS.
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -max_utilization 80
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+set_dont_use $hold_buffers
 set cells [lindex $snapshot 1]
 set locked {}
 set new_cells {}
