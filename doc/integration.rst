@@ -10,12 +10,14 @@ Instance 0 receives the chain and the ring from the SoC, and instance 3 returns
 them. ``tdf_pair``, the project's own level of two abutted instances (``u_west`` and
 ``u_east``), is the reference for this abutment. It is not signed off.
 
-Every figure names the run that made it. Run-9 rebuilt the block and the pair
-from an empty build folder, and the block's sign-off gave SIGNOFF PASS on it
-(27 checks passed, and 28 in the release run). Run-11 repeated that rebuild from a
-clean clone of a later commit with the same flow inputs, and its stage reports and
-sign-off figures equal run-9's (run record). The hand-off set now comes from
-run-11. Figures of earlier runs stand where neither run measured them again.
+Every figure names the run that made it. Run-12 rebuilt the block and the pair
+from an empty build folder on the RTL in which a frame's configuration is fixed at
+the first of its prefetch and chain frame starts, and the hand-off set comes from
+its final database. Tables and figures marked with run-9 or an earlier run
+describe the layout of release 1.2 (run-9, repeated by run-11), and were not
+measured again on run-12's: the pin tables, the timing-model arcs, the power and
+drop estimates and the shift timing of ``scan_en``. The pins are placed by the same
+floorplan script, and the other figures are expected near, not equal.
 
 Hand-off views
 --------------
@@ -27,37 +29,37 @@ session that writes a Liberty view print the database they read with its md5
 checksum in their logs, and the target stops unless all seven name the final
 database with its present checksum. The table gives the target and script that
 make each view. Every view but the two constraint files comes from the block's
-final database. Every file of the set was made by run-11, and its manifest names
-run-11's final database (md5 ``9559f019cb053526d0ebbf1b0a6569fa``).
+final database. Every file of the set was made by run-12, and its manifest names
+run-12's final database (md5 ``50c42395f8de4a11ca92ecf22101f795``).
 
-.. table:: Hand-off views (run-11)
+.. table:: Hand-off views (run-12)
 
    ====================  =============================================  ===============================  ======
    File                  Contents                                       Target, script                   Run
    ====================  =============================================  ===============================  ======
-   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-11
+   ``tdf.gds``           layout on M1 to M7 with the kit's standard     ``make gds``, KLayout            run-12
                          cells, bank cells empty                        ``def2stream.py`` (Makefile)
-   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-11
+   ``tdf.lef``           abstract with the signal pins, the VDD and     ``make views``,                  run-12
                          VSS straps on M7 and an obstruction on M1 to   ``flow/tdf/abstract.tcl``
                          M7
-   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-11
+   ``tdf_SS.lib``        late timing model at SS, 0.63 V, 100 C         ``make views``,                  run-12
                                                                         ``flow/tdf/views.tcl``
-   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-11
-   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-11
-   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-11
+   ``tdf_TT.lib``        late timing model at TT, 0.70 V, 25 C          as above                         run-12
+   ``tdf_FF.lib``        late timing model at FF, 0.77 V, 0 C           as above                         run-12
+   ``tdf_SS_early.lib``  early timing model at SS                       ``make views``,                  run-12
                                                                         ``flow/tdf/views.tcl``,
                                                                         ``flow/tdf/early_view.py``
-   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-11
-   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-11
-   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-11
+   ``tdf_TT_early.lib``  early timing model at TT                       as above                         run-12
+   ``tdf_FF_early.lib``  early timing model at FF                       as above                         run-12
+   ``tdf.v``             netlist, without tap and filler cells          ``make eco``,                    run-12
                                                                         ``flow/tdf/final_swap.tcl``
-   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-11
+   ``tdf.spef``          parasitics of the routed block, one set for    ``make eco``,                    run-12
                          every corner                                   ``flow/tdf/final_swap.tcl``
-   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-11
+   ``tdf_func.sdc``      functional constraints,                        ``make views``, copy             run-12
                          ``constraints/tdf_func.sdc``
-   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-11
+   ``tdf_shift.sdc``     shift constraints,                             ``make views``, copy             run-12
                          ``constraints/tdf_shift.sdc``
-   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-11
+   ``manifest.txt``      checksums, source database and commit          ``make handoff``,                run-12
                                                                         ``scripts/handoff.sh``
    ====================  =============================================  ===============================  ======
 
@@ -312,18 +314,18 @@ within 80 ps at every corner. Each figure lies midway between the early and the
 late arrival, with the derates and the clock port's driving cell of the functional
 constraints.
 
-.. table:: Core clock insertion delay at the flops (run-9 final)
+.. table:: Core clock insertion delay at the flops (run-12 final)
 
    ======  ======  =======  =======  =======  =======  ======================
    Corner  Flops   Min ps   Mean ps  Max ps   Skew ps  Port registers, ps
                                                        from the mean
    ======  ======  =======  =======  =======  =======  ======================
-   SS      13,097  272.9    284.1    316.8    43.9     -10.7 to +32.7
-   TT      13,097  210.7    221.6    251.7    40.9     -8.5 to +29.8
-   FF      13,097  177.5    188.9    217.6    40.0     -8.7 to +27.5
+   SS      13,118  273.0    292.5    333.5    60.5     -13.5 to +28.4
+   TT      13,118  212.0    228.4    265.6    53.6     -11.9 to +25.2
+   FF      13,118  179.8    195.0    231.0    51.3     -11.5 to +24.6
    ======  ======  =======  =======  =======  =======  ======================
 
-The clock pins of the six banks arrive at 292.8 to 321.8 ps at SS (run-9), an
+The clock pins of the six banks arrive at 299.8 to 327.9 ps at SS (run-12), an
 estimate, since the bank model has a typical view only. The ring clock's mean
 arrival is 104.8 ps at SS, 78.9 ps at TT and 65.5 ps at FF, with its port registers
 within 7.4 ps of the mean at SS (run-9 sign-off). Both timing models of a corner
@@ -334,11 +336,11 @@ to 301.9 ps and ``ring_clk`` rise 78.2 to 92.3 ps at SS, run-9).
 The port budgets count from the mean arrival of the clock at the block's registers,
 and the models include the block's insertion delay in every clock-to-output, setup
 and hold arc. The SoC's tree must therefore treat each ``core_clk`` pin as a sink
-with an insertion delay of its own equal to the block's mean, 284.1 ps at SS
-(run-9), and balance its own registers that exchange data with an instance against
+with an insertion delay of its own equal to the block's mean, 292.5 ps at SS
+(run-12), and balance its own registers that exchange data with an instance against
 the arrival at that pin plus this mean. The tree must also reach the four
 ``core_clk`` pins with equal delay, since the chain crosses between them. The
-block's insertion falls to 221.6 ps at TT and 188.9 ps at FF (run-9), so a tree
+block's insertion falls to 228.4 ps at TT and 195.0 ps at FF (run-12), so a tree
 balanced at SS must be checked at the other corners too.
 
 ``tdf_pair`` shows the root on its own, since it has no registers. Its tree is one
@@ -352,10 +354,10 @@ pair's flat timing, which sees every register of both instances, judges its budg
 instead, and so does ``make check-pair-views``, which times the pair on the late and
 early models at SS and FF in both modes. It counts the port delays from each
 instance's mean register arrival, the pair's clock arrival at the instance's
-``core_clk`` pin plus the block's mean flop insertion. On run-9 it meets setup and
+``core_clk`` pin plus the block's mean flop insertion. On run-12 it meets setup and
 hold in both modes at SS and FF on the chain, the ring and every port. Input setup
-reads +31.0 ps at SS behind ``writeback_tready``, the chain's hold +219.6 ps at SS
-and +120.3 ps at FF, and the ring's hold +250.9 ps at SS and +132.7 ps at FF.
+reads +30.5 ps at SS, the chain's hold +239.7 ps at SS and +115.4 ps at FF, and
+the ring's hold +227.0 ps at SS and +123.1 ps at FF.
 
 Port budgets
 ------------
@@ -398,11 +400,10 @@ as the table gives them. In run-8 the block kept only 27.7 ps of the 50 ps behin
 ``writeback_tready``, and flat timing of the pair missed setup by 4.0 ps at SS.
 The stream input paths were then restructured, so that the late handshakes
 ``writeback_tready`` and ``prefetch_tvalid`` only select between values formed
-from registers (specification, section RTL freeze). In run-9 the flow meets its
-50 ps input margin, with +7.9 ps behind ``writeback_tready`` and +22.3 ps behind
-``prefetch_tvalid`` at the hold stage. Flat timing of the pair passes in both modes
-at SS and FF, with func setup +11.6 ps at SS behind ``writeback_tready`` and hold
-+3.5 ps at FF.
+from registers (specification, section RTL freeze). In run-12 the flow keeps 39
+of its 50 ps behind ``writeback_tready`` (-11.0 ps against the tighter budget at
+the hold stage). Flat timing of the pair passes in both modes at SS and FF, with
+func setup +11.4 ps at SS and hold +7.2 ps at FF.
 
 Resets
 ------
@@ -627,18 +628,18 @@ and one root beside the port buffer. The arcs from ``scan_en`` to ``scan_out``
 therefore pass only the port buffer and an AND gate. The chain order is written to
 ``build/tdf/scan_chains.txt``, which is not among the hand-off views.
 
-.. table:: Scan chains (run-9)
+.. table:: Scan chains (run-12)
 
    =====  ============  ======
    Chain  Clock         Flops
    =====  ============  ======
-   0      ``core_clk``  1,870
-   1      ``core_clk``  1,870
-   2      ``core_clk``  1,871
-   3      ``core_clk``  1,870
-   4      ``core_clk``  1,871
-   5      ``core_clk``  1,870
-   6      ``core_clk``  1,871
+   0      ``core_clk``  1,873
+   1      ``core_clk``  1,873
+   2      ``core_clk``  1,874
+   3      ``core_clk``  1,873
+   4      ``core_clk``  1,874
+   5      ``core_clk``  1,873
+   6      ``core_clk``  1,874
    7      ``ring_clk``  289
    =====  ============  ======
 
@@ -646,8 +647,8 @@ The first stages of the nine synchronizers are plain flops and lie on no chain. 
 shift mode both clock ports carry the 200 MHz shift clock and ``scan_en`` and
 ``scan_mode`` are 1, which opens every clock gate and bypasses the reset
 synchronizers, so the tester controls both resets. A load of the longest chain
-takes 1,871 shift cycles (run-9). The own scan shift check passed on every chain of
-the run-9 netlist, and the sign-off's equivalence checks compared the netlist with
+takes 1,874 shift cycles (run-12). The own scan shift check passed on every chain of
+the run-12 netlist, and the sign-off's equivalence checks compared the netlist with
 ``scan_en`` at 0 only.
 
 The shift constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free, with an
@@ -659,8 +660,8 @@ the two clocks is not timed in this mode. A level above timed with OpenSTA must
 leave ``scan_en`` free in shift mode too, as the pair's shift constraints do. The
 mode check (``make check-modes``) counts the registers with a clock and the timed
 endpoints in each mode at SS and FF. It fails when a register has no clock, or when
-shift mode leaves untimed a register that functional mode times. On run-9 every
-one of the 13,397 registers has a clock and is timed in both modes at SS and FF.
+shift mode leaves untimed a register that functional mode times. On run-12 every
+one of the 13,418 registers has a clock and is timed in both modes at SS and FF.
 
 The enable meets its shift budget with the full 2 ns of input delay. The block's
 sign-off of run-9 reads the following shift-mode figures.
@@ -685,19 +686,19 @@ items or in the README's status. The block's own sign-off has none. The three
 ``tool:`` rows are items of the pair's sign-off that the tool cannot judge at a
 level of hardened instances, and each has an own check in its place.
 
-.. table:: Open items of the release (run-11)
+.. table:: Open items (run-12)
 
    =========================  ==================================================  ==========================================
    Item                       Figure                                              Stand-in
    =========================  ==================================================  ==========================================
    ``tdf_pair:slack``         tool: row, the budgets counted from the clock edge  the pair on the timing models (``make
                               at the pair's pins carry each instance's whole      check-pair-views``): func and shift met
-                              insertion delay (output setup -148.5 ps, input      at SS and FF, inputs setup +31.0 ps at
-                              hold -229.8 ps at SS)                               SS, chain hold +120.3 ps at FF
+                              insertion delay (output setup -204.9 ps, input      at SS and FF, inputs setup +30.5 ps at
+                              hold -232.2 ps at SS)                               SS, chain hold +115.4 ps at FF
    ``tdf_pair:parasitics``    tool: row, the 42 abutted chain and ring nets       flat timing of the pair, which checks that
                               taken as unrouted                                   exactly these 42 inputs lack a wire
    ``tdf_pair:ir``            tool: row, each instance's whole current at one     the pair's own drop check (``make
-                              node, VDD 5.87 % and VSS 5.38 % at ``u_west``       check-pair-ir``): VDD 0.81 %, VSS 0.78 %,
+                              node, VDD 5.86 % and VSS 5.37 % at ``u_west``       check-pair-ir``): VDD 0.80 %, VSS 0.78 %,
                               against 1.2 %                                       with the block's drop 1.32 % and 1.35 %
    pair mutants               28 of 30 and 20 of 20 control. The survivor in      none
                               ``a_odd`` of the prior-store writer changes the
@@ -706,7 +707,7 @@ level of hardened instances, and each has an own check in its place.
                               warp unit is proved equivalent
    =========================  ==================================================  ==========================================
 
-Of the two surviving pair mutants of run-11, bit 2 of lane 0's slot mark in the
+Of the two surviving pair mutants (run-11 and run-12 alike), bit 2 of lane 0's slot mark in the
 warp unit is proved equivalent by ``make prove-mutants``
 (``scripts/prove_warp_mutant.sh``, a SAT miter of the warp unit against its mutated
 copy). The ``a_odd`` mutant is not equivalent at the prior store's ports. ``make
@@ -741,8 +742,8 @@ were added, on seeds 1 to 30 through the random ready phases. The same bit in
 watchdog, with the unchanged pair passing every run.
 
 At the level above, the stream input ``writeback_tready`` needs the most care,
-since the block meets its budget with about 58 ps to spare at SS, and flat timing
-of the pair meets setup behind it by only 11.6 ps (see Port budgets). ``scan_en`` is
+since flat timing of the pair meets setup behind it by only 11.4 ps at SS (run-12,
+see Port budgets). ``scan_en`` is
 left free in the timing models, so its arcs to the scan outputs and its setup and
 hold at the clocks are present in every mode. A level
 above must hold ``scan_en`` at 0 in functional mode, as the pair does, and time

@@ -60,3 +60,16 @@ run-9,final,-148.5,-14698.3,-229.8,,0,9821.7,007342b-dirty
 run-9,hold,7.9,0.0,3.5,,0,24798.6,0c2d194-dirty
 run-9,hold,7.9,0.0,3.5,,0,24798.6,202fbcb-dirty
 run-9,final,-148.5,-14698.3,-229.8,,0,9821.7,202fbcb-dirty
+run-12,global_place,-65.1,-7706.2,12.1,,,12079.0,e742881
+run-12,detail_place,-68.2,-8249.1,11.9,,,12079.0,e742881-dirty
+run-12,clock,-21.7,-59.1,5.9,,,13087.0,e742881-dirty
+run-12,global_route,-12.5,-25.3,6.0,0,,13103.9,e742881-dirty
+run-12,route,-20.4,-115.6,-0.8,,0,24798.6,e742881-dirty
+run-12,eco,-55.3,-335.8,3.8,,0,24798.6,e742881-dirty
+run-12,final,-26.0,-73.3,-11.7,,0,24798.6,e742881-dirty
+run-12,hold,-26.0,-73.3,-4.4,,0,24798.6,e742881-dirty
+run-12,final,-15.0,-149.5,6.7,,0,24798.6,74d4e16-dirty
+run-12,hold,-15.0,-149.5,6.7,,0,24798.6,74d4e16-dirty
+run-12,hold,-15.0,-28.5,6.7,,0,24798.6,a783c33-dirty
+run-12,final,-12.5,-131.3,7.2,,0,24798.6,5e7e7ce-dirty
+run-12,hold,-11.0,-13.5,7.2,,0,24798.6,5e7e7ce-dirty
