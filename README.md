@@ -146,6 +146,9 @@ Also open or weak, outside the sign-off's list:
 - The three new `offset` steps run with steady handshakes, one seed and one phase
   between the two clocks, and record their event cycles on one instance.
 - No release run (`--release`) was made at run-12.
+- The hold stage reads a round's paths into output pins in two places, once for
+  its setup swaps and once for its hold swaps (`duplicates` lists the pair). It was
+  left as run, so that the committed stage is the one that built the database.
 - The stage rows of `runs/runs.csv` say `-dirty` from the second stage on, because
   the run's own rows are appended to that tracked file.
 
