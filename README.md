@@ -90,11 +90,9 @@ Closed
   drop. `make check-store-records`, `make check-store-scramble` and `make
   check-east-mutant`, with their tests, pass on the RTL of run-12.
 - `tdf_pair` routed to 0 violations with a GDS on the final views.
-- CI (`make ci`): passed on commit dc5747a in a clean clone with an empty HOME
-  and `CI_JOBS=4` (19 passed, 0 failed, about 22 minutes). The later commits change
-  `rtl/tdf.sv`, the last two flow stages, which CI does not run, and documents. On
-  the final RTL the block's bench and mutants (16 of 16, 30 of 30) and the pair's
-  bench and coverage were run by hand with `signoff run --only`, and pass.
+- CI (`make ci`): passed on commit 81dcf62, which has the RTL, flow and bench
+  of run-12, in a clean clone with an empty HOME and `CI_JOBS=8` (19 passed, 0
+  failed, about 25 minutes). The later commits change the README only.
 
 Open
 ----
